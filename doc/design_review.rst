@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan of QDEC was reviewed against the requirements before design work
+started, and again later on a second set of cases. Each row gives a case
+that breaks the plan as first written, how serious it is, what the
+specification does about it, and the test or run that covers it. Rows R1
+to R12 come from the first review and S1 to S6 from the second. The bench
+runs are those of the testbench chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile absorbs a vertex from a tight time-like edge, but the
+       neighbouring tile keeps a stale copy of that vertex's node. A lone
+       defect with a weight-2 time-like edge then never ends its slide,
+       because its own tile compares it with a vertex it still takes as
+       free.
+     - high
+     - Node and owner pointers cross the links every four cycles, and the
+       controller waits for them to settle before the next check.
+     - ``test=directed``, absorption chain over three tiles
+   * - R2
+     - A matched edge stays tight between two nodes and wins the conflict
+       select in every iteration, so the step is 0 forever (two pairs on
+       weight-4 edges in one round).
+     - high
+     - A tight edge is a conflict only when one end grows and the other
+       does not shrink.
+     - ``test=directed``, two pairs in one round
+   * - R3
+     - On a weight-2 line with defects at x0, x3 and x4 every step becomes
+       0 once the tree forms, or a shrinking value wraps from 0 to 254.
+     - high
+     - Step limits per endpoint pair as in the edge check table, and every
+       shrinking vertex offers its grown value.
+     - ``test=directed``, line graph with a blossom
+   * - R4
+     - A blossom of three defects has no place to keep its children's
+       cycle order and links, and a matched pair has nowhere to keep its
+       match.
+     - high
+     - Each defect vertex holds two record words, and blossoms keep a
+       64-bit table entry. Links between top-level nodes are found again
+       by a find-link command.
+     - ``test=directed``, blossom form and expand; ``test=workload``
+   * - R5
+     - An 8-bit grown value wraps: a defect far from the boundary with
+       weight 100 must grow to 500.
+     - high
+     - Grown values are 12 bits, compared after saturation at 255, which
+       is exact for every edge that leaves a node.
+     - ``test=directed``, large weights and far boundaries
+   * - R6
+     - ``syn_ready``, ``corr_valid`` and ``ring_ready`` accept a transfer
+       in the cycle in which a reset is asserted.
+     - medium
+     - The synchronized reset withdraws the handshakes in the same cycle
+       as it resets the logic behind them (see S6).
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``
+   * - R7
+     - A ring reset during an apply leaves some tiles with the new weights
+       and others with the old.
+     - high
+     - The ring holds a frozen flag that only clears after the core's
+       acknowledge is seen low, and each tile copies only while its own
+       synchronizer of that flag reads 1 (see S5).
+     - ``test=ring_apply`` with each reset in every cycle of the handshake
+   * - R8
+     - The first slide commits empty rounds, and a stream's last rounds
+       wait in the history to be matched with the next stream.
+     - medium
+     - The first decode waits for eight rounds, and a last-round flag
+       makes its slide mask later edges, commit every round and empty
+       the window.
+     - ``test=stream``
+   * - R9
+     - A 10 ns ring port budget leaves no setup time in scan shift at
+       10 ns.
+     - medium
+     - The ring budgets hold in mode ``func``. Mode ``shift`` has budgets
+       of its own in the constraints chapter.
+     - shift-mode timing of the first routed database
+   * - R10
+     - The registers named in the plan put a 9 by 9 tile near 33,000
+       cells, over the 25,000 estimate.
+     - high
+     - The first synthesis counts cells, and the patch size is set to the
+       size nearest 25,000 cells per tile.
+     - cell count at the first synthesis, in the run records
+   * - R11
+     - Checkerboard bumps give about 2.1% of static drop at the top, over
+       a 1.9% share, and a 170 um die leaves the north tiles beyond the
+       last bump row.
+     - medium
+     - The shares are 2.1% for the top and 0.3% for the tile. The die is
+       aligned to the bump array and the supplies are fed under each pad.
+     - IR drop at both levels on the first routed databases
+   * - R12
+     - Updating each tree blossom's dual in a single-port SRAM takes two
+       accesses per iteration, 14 cycles for seven blossoms.
+     - medium
+     - A blossom's dual is stored at its last label change and the growth
+       since then is added on a read.
+     - ``test=workload``, iteration period assertion
+   * - S1
+     - The newest round's forward edges were masked. With unit weights, a
+       defect in round 7 whose partner arrives in round 8 pulls a round-3
+       defect across time, and the committed correction plus the next
+       slide's make a logical error from four faults.
+     - high
+     - The newest round's forward edges end on an open future boundary at
+       their own weights. They are masked only in the round that ends a
+       stream.
+     - ``test=directed``, future-boundary case, checked against the model
+   * - S2
+     - After a blossom grows, the edges between its children are no longer
+       tight, so find-link cannot recover them when the blossom is traced
+       or expanded, and absorbed vertices lose the child they came from.
+     - high
+     - Each blossom-cycle link is stored as an edge when the blossom
+       forms, and every vertex keeps its owning defect beside its node.
+     - ``test=directed``, blossom that grows before it is traced
+   * - S3
+     - A vertex absorbed over a forward edge from the earlier round never
+       learns its node, because pointers crossed the link in one
+       direction only.
+     - high
+     - Node and owner pointers cross the links in both directions.
+     - ``test=directed``, absorption in both directions
+   * - S4
+     - The plan did not say whether a syndrome beat holds raw outcomes or
+       defects. A control system that sends outcomes would see one data
+       error as a defect pair in every later round.
+     - medium
+     - A beat holds raw outcomes, and the ingress forms each round's
+       defects against the previous round of the same stream.
+     - ``test=directed`` and ``test=stream`` vectors, formed from outcomes
+   * - S5
+     - A decision to apply, taken early in a slide and kept, can outlive a
+       ring reset, so the tiles' synchronizers of the falling frozen flag
+       resolve apart.
+     - high
+     - The controller keeps no pending decision and reads the request in
+       the cycle that issues the apply.
+     - ``test=ring_apply``
+   * - S6
+     - An asynchronously asserted reset pulls ``corr_valid`` or
+       ``syn_ready`` low inside the partner's setup window.
+     - medium
+     - The reset synchronizer samples both edges of the reset, and the
+       handshakes fall in the same clock cycle as the logic is reset.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``
