@@ -62,8 +62,8 @@ Correction word
 ========== ==========================================================
 Bits       Content
 ========== ==========================================================
-80:0       data-qubit flips of one round, qubit ``row * 9 + col`` in
-           bit ``row * 9 + col``
+80:0       data-qubit flips of one round, qubit ``row * PATCH_COLS + col`` in
+           bit ``row * PATCH_COLS + col`` (bits above the patch read 0)
 88:81      round tag of that round
 89         last round of its stream
 90         overflow: the slide ran out of blossom table entries
