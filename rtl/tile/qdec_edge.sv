@@ -1,0 +1,150 @@
+// Edge element
+
+module qdec_edge
+  import qdec_pkg::*;
+#(
+  parameter bit FORWARD = 1'b0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // working weight
+  input  logic                weight_clk,
+  input  logic [RING_W-2:0]   ring_weight,
+
+  // endpoints
+  input  logic                exists,
+  input  logic [SAT_W-1:0]    u_grown,
+  input  logic [SPEED_W-1:0]  u_speed,
+  input  logic                u_free,
+  input  logic [NODE_W-1:0]   u_node,
+  input  logic [SAT_W-1:0]    v_grown,
+  input  logic [SPEED_W-1:0]  v_speed,
+  input  logic                v_free,
+  input  logic [NODE_W-1:0]   v_node,
+
+  // find-link operands
+  input  logic                find_link,
+  input  logic                u_in_a,
+  input  logic                u_in_b,
+  input  logic                v_in_a,
+  input  logic                v_in_b,
+
+  // one-shot absorption and flip push
+  input  logic                grow_check,
+  input  logic                push,
+
+  // flip bit
+  input  logic                flip_clear,
+  input  logic                flip_toggle,
+  output logic                flip,
+
+  // check results
+  output logic [SAT_W-1:0]    limit,
+  output logic                selected,
+  output logic                absorb_u,
+  output logic                absorb_v
+);
+
+  localparam logic [SAT_W-1:0] LIMIT_NONE = '1;
+  localparam logic [RING_W-2:0] HALF_DEFAULT = WEIGHT_DEFAULT[WEIGHT_W-1:1];
+
+  logic [RING_W-2:0]   weight_half;
+  logic [RING_W-2:0]   weight_half_next;
+  logic [9:0]          slack;
+  logic                tight;
+  logic                slack_negative;
+  logic                u_grows;
+  logic                v_grows;
+  logic                u_stays;
+  logic                v_stays;
+  logic                active;
+  logic                half_limit;
+  logic                full_limit;
+  logic                conflict;
+  logic                link;
+  logic                absorb_u_check;
+  logic                absorb_v_check;
+  logic [SAT_W-1:0]    limit_next;
+
+  // copy the working weight from the ring
+  always_comb begin
+    weight_half_next = ring_weight;
+    if (weight_half_next == '0) begin
+      weight_half_next = HALF_DEFAULT;
+    end
+    if (!rst_n) begin
+      weight_half_next = HALF_DEFAULT;
+    end
+  end
+
+  always_ff @(posedge weight_clk) begin
+    weight_half <= weight_half_next;
+  end
+
+  // subtract the saturated endpoint values
+  assign slack = {2'b00, weight_half, 1'b0} - {2'b00, u_grown} - {2'b00, v_grown};
+  assign tight = slack == '0;
+  assign slack_negative = slack[9];
+
+  // classify the endpoints
+  assign u_grows = u_speed == SPEED_GROW;
+  assign v_grows = v_speed == SPEED_GROW;
+  assign u_stays = u_speed == SPEED_STAY;
+  assign v_stays = v_speed == SPEED_STAY;
+  assign active = exists && (u_node != v_node);
+  assign half_limit = active && u_grows && v_grows;
+  assign full_limit = active && ((u_grows && v_stays) || (v_grows && u_stays));
+
+  // choose the step limit
+  always_comb begin
+    limit_next = LIMIT_NONE;
+    if (half_limit) begin
+      limit_next = slack[SAT_W:1];
+    end
+    if (full_limit) begin
+      limit_next = slack[SAT_W-1:0];
+    end
+    if ((half_limit || full_limit) && slack_negative) begin
+      limit_next = '0;
+    end
+  end
+
+  // sort the tight edge
+  assign conflict = tight && (half_limit
+                              || (active && u_grows && v_stays && !v_free)
+                              || (active && v_grows && u_stays && !u_free));
+  assign absorb_v_check = tight && active && u_grows && v_free;
+  assign absorb_u_check = tight && active && v_grows && u_free;
+  assign link = exists && tight && ((u_in_a && v_in_b) || (u_in_b && v_in_a));
+
+  // register the check
+  always_ff @(posedge clk) begin
+    limit <= limit_next;
+    selected <= find_link ? link : conflict;
+    absorb_u <= absorb_u_check;
+  end
+
+  // A forward edge's far-end flag leaves the tile on the east link, so it
+  // carries the one-shot grow check or the pushed flip bit.
+  always_ff @(posedge clk) begin
+    if (FORWARD) begin
+      absorb_v <= rst_n && ((grow_check && absorb_v_check) || (push && flip));
+    end else begin
+      absorb_v <= absorb_v_check;
+    end
+  end
+
+  // keep the correction flip bit
+  always_ff @(posedge clk) begin
+    if (flip_clear) begin
+      flip <= 1'b0;
+    end else if (flip_toggle) begin
+      flip <= !flip;
+    end
+  end
+
+  a_limit_not_negative: assert property (@(posedge clk) disable iff (!rst_n)
+    (half_limit || full_limit) |-> !slack_negative);
+
+endmodule
