@@ -236,9 +236,14 @@ Port                  Dir     Bits  Content
 ===================== ======= ===== ========================================
 
 Grown values and speeds come straight from the vertex registers. Node and
-owner pointers are sent ten vertices a cycle, vertices ``10p`` to
-``10p+9`` in phase ``p`` of a free-running 2-bit counter that the core
-reset clears in every tile alike, and the receiver keeps a shadow copy.
-After a command that moves node pointers, the shadow copies are current
-``POINTER_SETTLE_CYCLES`` cycles later. The widths are those of the 9 by 9
-patch and follow ``NUM_VERTICES`` and ``NUM_CROSS_EDGES``.
+owner pointers are sent a quarter of the vertices at a time (ten at 9 by
+9, six at 7 by 7), group ``p`` in phase ``p`` of a free-running 2-bit
+counter that the core reset clears in every tile alike. The sender
+registers each group one cycle ahead of its phase, and the receiver keeps
+a shadow copy. The shadows are therefore current 8 cycles after the tile
+registers the ``OP_GROW`` whose absorptions moved them, before the next
+iteration's check at cycle 12. After any other command that moves node
+pointers, the controller issues its next ``OP_GROW`` no earlier than
+``POINTER_SETTLE_CYCLES`` (6) cycles later. The widths in the table are
+those of the 9 by 9 patch and follow ``NUM_VERTICES`` and
+``NUM_CROSS_EDGES``.

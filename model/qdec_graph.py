@@ -1,5 +1,7 @@
 # Decoding graph of one tile
 
+import os
+import re
 import sys
 from collections import namedtuple
 
@@ -266,6 +268,21 @@ class Graph:
 
 def build(rows, cols):
     return Graph(rows, cols)
+
+
+def package_size(path=None):
+    path = path or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "common", "qdec_pkg.sv")
+    with open(path) as package:
+        text = package.read()
+    rows = re.search(r"PATCH_ROWS\s*=\s*(\d+)", text)
+    cols = re.search(r"PATCH_COLS\s*=\s*(\d+)", text)
+    if not rows or not cols:
+        raise ValueError(f"{path}: no PATCH_ROWS or PATCH_COLS")
+    return int(rows.group(1)), int(cols.group(1))
+
+
+def build_from_package(path=None):
+    return build(*package_size(path))
 
 
 def main():

@@ -3,8 +3,8 @@
 package qdec_pkg;
 
   // patch size (7 or 9 each)
-  localparam int PATCH_ROWS = 9;
-  localparam int PATCH_COLS = 9;
+  localparam int PATCH_ROWS = 7;
+  localparam int PATCH_COLS = 7;
 
   // window
   localparam int NUM_TILES = 8;
@@ -76,7 +76,7 @@ package qdec_pkg;
   localparam int TILE_RD_LATENCY = 4;
   localparam int CONTROL_RD_LATENCY = 8;
   localparam int ITERATION_CYCLES = 10;
-  localparam int POINTER_SETTLE_CYCLES = 5;
+  localparam int POINTER_SETTLE_CYCLES = 6;
   localparam int LINK_PHASES = 4;
 
   // stream formats

@@ -151,6 +151,10 @@ module qdec_tile
   logic [NODE_W-1:0]                     link_node;
   logic [NODE_W-1:0]                     link_arg;
 
+  // local resets
+  logic                                  core_reset_n;
+  logic                                  ring_reset_n;
+
   // vertex state
   logic [NUM_VERTICES-1:0]               defect;
   logic [NUM_VERTICES-1:0][GROWN_W-1:0]  grown;
@@ -211,10 +215,20 @@ module qdec_tile
   logic [DATA_W-1:0]                     read_data;
   logic                                  absorbed_any;
 
+  // Register both resets at the tile edge, so their fan-out starts from a
+  // flip-flop and not from the port budget.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_n <= ring_rst_n;
+  end
+
   // register commands and reduce the check
   qdec_tile_node u_tile_node (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .tile_id(tile_id),
     .bc_valid(bc_valid),
     .bc_op(bc_op),
@@ -352,7 +366,7 @@ module qdec_tile
       .VERTEX(x)
     ) u_vertex (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .tile_id(tile_id),
       .clear(clear),
@@ -403,14 +417,14 @@ module qdec_tile
   // synchronize the frozen flag
   qdec_sync u_frozen_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .d(ring_frozen),
     .q(frozen)
   );
 
   // A copy is taken only while the ring is frozen, so the ring stages it
   // reads are static. Reset opens the gates to load the default weight.
-  assign weight_enable = (apply_weights && frozen) || !core_rst_n;
+  assign weight_enable = (apply_weights && frozen) || !core_reset_n;
 
   for (genvar g = 0; g < WEIGHT_GROUPS; g++) begin : g_weight_gate
     qdec_clock_gate u_weight_gate (
@@ -484,7 +498,7 @@ module qdec_tile
       .FORWARD(FORWARD)
     ) u_edge (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_reset_n),
       .weight_clk(weight_clk[e/WEIGHT_GROUP]),
       .ring_weight(ring_weight[e][RING_W-1:1]),
       .exists(exists),
@@ -515,7 +529,7 @@ module qdec_tile
 
   // mark pushed flips on the east link
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       east_push_out <= 1'b0;
     end else begin
       east_push_out <= push;
@@ -525,7 +539,7 @@ module qdec_tile
   // exchange pointers and trace tokens
   qdec_tile_link u_link (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .node(node),
     .owner(owner),
@@ -611,8 +625,8 @@ module qdec_tile
   end
 
   // hold the ring while frozen or in reset
-  assign ring_shift_enable = ring_shift && !ring_frozen && ring_rst_n;
-  assign ring_monitor_enable = (ring_shift || ring_capture) && !ring_frozen && ring_rst_n;
+  assign ring_shift_enable = ring_shift && !ring_frozen && ring_reset_n;
+  assign ring_monitor_enable = (ring_shift || ring_capture) && !ring_frozen && ring_reset_n;
 
   qdec_clock_gate u_ring_edge_gate (
     .clk(ring_clk),

@@ -64,6 +64,7 @@ module qdec_tile_link
   endfunction
 
   logic [1:0]                               phase;
+  logic [POINTER_GROUP*POINTER_W-1:0]       pointer_next;
   logic [LINK_PHASES-1:0]                   phase_clk;
   logic                                     token_valid;
   logic [VERTEX_W-1:0]                      token_vertex;
@@ -93,16 +94,21 @@ module qdec_tile_link
     end
   end
 
-  // send one group of pointers per phase
+  // Register the group of the coming phase, so the link ports leave from
+  // flip-flops and the receiver's shadows lag one cycle more.
   always_comb begin
-    pointer_out = '0;
+    pointer_next = '0;
     for (int i = 0; i < POINTER_GROUP; i++) begin
       for (int p = 0; p < LINK_PHASES; p++) begin
-        if (phase == 2'(p) && p * POINTER_GROUP + i < NUM_VERTICES) begin
-          pointer_out[i*POINTER_W +: POINTER_W] = {node[p*POINTER_GROUP+i], owner[p*POINTER_GROUP+i]};
+        if (phase == 2'(p - 1) && p * POINTER_GROUP + i < NUM_VERTICES) begin
+          pointer_next[i*POINTER_W +: POINTER_W] = {node[p*POINTER_GROUP+i], owner[p*POINTER_GROUP+i]};
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pointer_out <= pointer_next;
   end
 
   // capture shadows, each group in its own phase
