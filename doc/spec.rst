@@ -183,7 +183,7 @@ Power
 
 The static drop limit is 3% per rail at 1.25 times the peak workload's
 power. Because the drop scales with current, that is 2.4% at the
-workload's own power, which sign-off uses. It is shared as 2.1% for the
+workload's own power, which sign-off uses. It is split as 2.1% for the
 top, from the bumps to the tile pins, and 0.3% inside the tile. Each SRAM
 counts 4 mW. The peak workload marks every other vertex of the window as a
 defect, so every vertex and edge element is active on every iteration.

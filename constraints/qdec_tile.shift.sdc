@@ -1,0 +1,6 @@
+# QDEC tile, scan shift mode
+
+set core_period 10000
+set ring_period 10000
+set test_value 1
+source [file join [file dirname [info script]] qdec_tile.common.sdc]

@@ -1,0 +1,12 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width 900 $::env(PICTURE_PNG)

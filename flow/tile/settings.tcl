@@ -1,0 +1,40 @@
+# Tile flow settings
+
+set design qdec_tile
+set build build/tile
+
+# Floorplan
+set utilization 0.54
+set aspect 1.2
+set core_margin 1.08
+set monitor_instance u_monitor
+set monitor_orientation R0
+set tap_distance 25
+
+# Pins
+set link_layers {M4 M6}
+set spine_layer M5
+set pin_track_step 2
+set pin_guard 1.0
+
+# Power grid
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+
+# Scan
+set scan_core_chains 4
+set scan_ring_chain 4
+set scan_keep {}
+set scan_lane_width 8.0
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement
+set place_density 0.70
