@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run below is recorded with its commit. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty. A dash
+means the stage was not reached. The records of runs that decided
+something are the ``.rst`` files beside this one.
+
+====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
+Run    Commit   Level     Stage        WNS (ps)  TNS (ps)  Hold   Overflow   DRC     Area (um2)
+====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
+S01    c585ebb  tile      synthesis    -239      --        --     --         --      7,751
+P01    0a97c1b  tile      placement    -88       -8,584    --     --         --      5,387
+====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
+
+S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
+the first placement of the 7 by 7 tile (record P01).
