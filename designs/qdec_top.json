@@ -1,0 +1,103 @@
+{
+  "top": "qdec_top",
+  "files": [
+    "rtl/common/qdec_pkg.sv",
+    "rtl/common/qdec_graph_pkg.sv",
+    "rtl/common/qdec_reset_sync.sv",
+    "rtl/common/qdec_sync.sv",
+    "rtl/common/qdec_clock_gate.sv",
+    "rtl/common/qdec_sram_256x64.sv",
+    "rtl/common/qdec_sram_128x64.sv",
+    "rtl/common/qdec_sram_256x128.sv",
+    "rtl/tile/tile_monitor.sv",
+    "rtl/tile/qdec_ring_stage.sv",
+    "rtl/tile/qdec_vertex.sv",
+    "rtl/tile/qdec_edge.sv",
+    "rtl/tile/qdec_tile_node.sv",
+    "rtl/tile/qdec_tile_link.sv",
+    "rtl/tile/qdec_tile.sv",
+    "rtl/top/qdec_ingress.sv",
+    "rtl/top/qdec_loader.sv",
+    "rtl/top/qdec_blossom_table.sv",
+    "rtl/top/qdec_controller.sv",
+    "rtl/top/qdec_spine_bcast.sv",
+    "rtl/top/qdec_reduce.sv",
+    "rtl/top/qdec_committer.sv",
+    "rtl/top/qdec_ring_ctrl.sv",
+    "rtl/top/qdec_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "qdec_tb",
+    "files": [
+      "tb/qdec_tb_pkg.sv",
+      "tb/qdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=directed",
+      "+test=sustained",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring_apply",
+      "+test=overflow",
+      "+test=stream",
+      "+test=monitor"
+    ]
+  },
+  "spec": "doc/",
+  "model": "model/",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "tile_monitor"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top",
+    "sdc": [
+      "constraints/qdec_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slide_cycles_worst",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

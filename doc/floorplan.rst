@@ -1,0 +1,183 @@
+Top floorplan
+=============
+
+The top places the eight tiles in two rows of four around a horizontal
+spine. The spine holds all of the top's standard cells: the controller and
+the reduction root at its centre, the broadcast repeaters and half-spine
+reductions in each half, and the streams at its ends. Two SRAMs stand
+upright at the ends of the spine, beyond the tile rows, and the third sits
+at its centre. The ring of rounds runs east along the upper row, turns
+down at the east end, runs west along the lower row and turns up at the
+west end, so every link between neighbouring rounds is short.
+
+The flow scripts in ``flow/top`` take every size from the views they read
+(the tile's abstract, the SRAMs' LEF and the technology's pitches), so the
+floorplan follows the tile when its size changes. Figures below are those
+of the 7 by 7 tile at its first placement, 103.36 by 86.40 um.
+
+Arrangement
+-----------
+
+The upper row holds tiles 0 to 3 from west to east, upright. The lower
+row holds tiles 4 to 7 from east to west, turned by 180 degrees. Every
+tile's spine-facing edge (south in its own frame) therefore faces the
+spine, and the east side of each tile faces the west side of the next
+tile in the ring.
+
+============ ======= ========= ============ ==============================
+Instance     Row     Column    Orientation  Neighbour on its east side
+============ ======= ========= ============ ==============================
+``u_tile0``  upper   1 (west)  R0           ``u_tile1``, across a channel
+``u_tile1``  upper   2         R0           ``u_tile2``, across a channel
+``u_tile2``  upper   3         R0           ``u_tile3``, across a channel
+``u_tile3``  upper   4 (east)  R0           ``u_tile4``, over the east end
+``u_tile4``  lower   4 (east)  R180         ``u_tile5``, across a channel
+``u_tile5``  lower   3         R180         ``u_tile6``, across a channel
+``u_tile6``  lower   2         R180         ``u_tile7``, across a channel
+``u_tile7``  lower   1 (west)  R180         ``u_tile0``, over the west end
+============ ======= ========= ============ ==============================
+
+Note that a tile turned by 180 degrees also mirrors its link pins in
+height, so a pin that lies y um from the spine in an upper tile lies y um
+from the spine in the lower tile too. The two wrap links at the ends are
+therefore nested loops that do not cross.
+
+Sizes
+-----
+
+Channels between tiles in a row are 8 um wide. They carry only the link
+wires, which cross them straight on M4 and M6, and the core clock in the
+channel between ``u_tile1`` and ``u_tile2``. No standard cell is placed in
+them.
+
+Each end column beyond the tile rows carries one wrap link, 525 signals
+at 7 by 7 (the east-side link ports of the tile command chapter). The
+link turns onto M5 and M7 beside the rows, which give 20.8 and 15.6
+tracks per um. The link may fill at most 55% of those tracks, the rest
+going to the grid, vias and detours, so a column must be at least
+525 / (0.55 x 36.5) = 26.2 um wide. The tiles block M1 to M6, so the wrap
+links cannot cross them. The column must also hold an end SRAM, 16.72 um
+wide, 12 um clear of the row ends and 1 um inside the die, which takes
+29.7 um and decides the width at this size.
+
+The die is a whole number of 50 um bump pitches in each direction, so the
+outer bump rows lie 25 um inside every edge. Spare width goes to the end
+columns. Spare height is split between the north and south edges rather
+than given to the spine, because every extra micron of spine lengthens
+both wrap links by a micron. The tile rows stand at least 1 um inside the
+die, so no tile edge lies more than 24 um beyond the outer bump rows.
+
+=================== ================================================ =========
+Dimension           Derivation                                       Value
+=================== ================================================ =========
+Tile rows           4 x 103.36 + 3 x 8                               437.4 um
+End column, least   larger of 26.2 (links) and 29.7 (SRAM)           29.7 um
+Die width           437.4 + 2 x 29.7, up to a whole bump pitch       500 um
+End column          (500 - 437.4) / 2                                31.3 um
+Link share          525 / (36.5 x 31.3)                              46%
+Die height          2 x 86.40 + 38 + 2 x 1, up to a whole pitch      250 um
+Edge margins        (250 - 2 x 86.40 - 38) / 2                       19.6 um
+Spine               on the track grid                                38.0 um
+Bumps               10 columns by 5 rows                             50
+=================== ================================================ =========
+
+Every macro's corner is snapped to a 0.192 um grid, the common multiple of
+the M4 and M6 pitches, which keeps the pins of the upright tiles on the
+top's tracks. The turned tiles' M4 and M6 pins cannot both fall on the
+top's tracks, because the two layers' track offsets differ, and the router
+reaches those pins off the track.
+
+SRAMs
+-----
+
+The SRAM views have all their pins on one side, on M4, and block M1 to
+M4, so the wrap links and the grid pass over them on M5 and above.
+
+=================== ============ ============ ===================== ==============
+SRAM                Macro        Orientation  Place                 Pins face
+=================== ============ ============ ===================== ==============
+Syndrome history    256x64       MY           west end column       east, ingress
+Blossom table       128x64       R0           spine centre          west, controller
+Correction FIFO     256x128      R0           east end column       west, committer
+=================== ============ ============ ===================== ==============
+
+The history and correction SRAMs are centred on the spine, 12 um clear of
+the row ends. The correction SRAM is 84 um tall, so about 145 of its 267
+pins lie beyond the 38 um spine and reach it on M3 in that gap. At 0.036
+um per track and half the tracks free, they need 10.5 um. The blossom
+table stands 6 um east of the die's centre line, centred in the spine,
+with its pins toward the controller at the centre. It leaves 8 um of spine
+above and below it for the broadcast and reduction wires and for access
+to the tile pins.
+
+Rows and taps
+-------------
+
+Rows exist in the spine only. The floorplan script removes every row that
+reaches into a tile row, which also clears the channels and the end
+columns beside the tiles. Rows are then cut around the macros with a halo
+of 2.16 um at their sides and 1.08 um above and below them, and a tap is
+placed every 25 um and at each row end.
+
+Pins
+----
+
+All pins that cross a side of the die lie level with the spine, between
+1 um above its lower edge and 1 um below its upper edge, on M6. On M6 they
+pass over the end SRAMs without a detour. Each bus keeps its bit order.
+
+============================================= ============ ===========
+Ports                                         Side         Layer
+============================================= ============ ===========
+``syn_*``, ``ring_*``, ``scan_in``,           west         M6
+``scan_en``, ``test_mode``, ``core_rst_n``,
+``ring_rst_n``, ``ring_clk``
+``corr_*``, ``scan_out``                      east         M6
+``core_clk``                                  north, at    M7
+                                              the middle
+============================================= ============ ===========
+
+``core_clk`` enters above the channel between ``u_tile1`` and ``u_tile2``
+and reaches the spine centre down that channel.
+
+Power grid
+----------
+
+VDD and VSS bumps alternate in a checkerboard on the 50 um array, with the
+south-west bump on VDD. Each bump is taken as a 20 um pad. The top grid
+carries the supply from the bumps down to the tiles' M6 supply straps and
+to the spine's cell rails.
+
+======= ========= ================ ========================================
+Layer   Width     Pitch per net    Extent and role
+======= ========= ================ ========================================
+M9      1.6 um    10 um            whole die, vertical, under the bumps
+M8      1.6 um    10 um            whole die, horizontal, under the bumps
+M7      0.544 um  10 um            whole die, lands on the tiles' M6
+M6      0.288 um  5.4 um           spine only, six straps of each net
+M5      0.12 um   5.4 um           spine and over the SRAMs' M4 pins
+M1, M2  0.018 um  each row         spine rows
+======= ========= ================ ========================================
+
+On M7, M8 and M9 the VDD straps are centred at 17.5 + 10k um and the VSS
+straps at 22.5 + 10k um from the die's origin, in x for the vertical
+layers and in y for M8. Every 20 um pad therefore covers two straps of
+each net. The supply is fed at four points on the two straps of the
+bump's own net under each pad, 5 um either side of the bump centre. The
+power grid script writes these points for the current die, and the top's
+sign-off configuration lists them as its power sources.
+
+Vias from M6 to M7 use a cut pitch of 0.078 um and from M8 to M9 of
+0.114 um, because the default arrays break the kit's via spacing rules on
+those layers.
+
+As an estimate of the drop in the two upper layers, each layer's straps
+cover 1.6 / 10 of the area at about 0.35 ohm per square, which gives
+about 2.2 ohm per square for each net on each layer, or 1.1 ohm per square
+for the two together. At 80 mW of tiles and logic, the first estimate
+for a 9 by 9 patch, and 12 mW of SRAMs at 0.7 V, each of the 25 bumps of a
+net carries 5.3 mA. Spreading from a 20 um pad over the 5,000 um2 that
+each bump serves (a 40 um radius) drops
+5.3 mA x 1.1 / (2 pi) x ln(40 / 10) = 1.3 mV, or 0.18% of the supply.
+That leaves most of the top's 2.1% share for M7 and the spine grid.
+Sign-off measures the drop on the routed database.
