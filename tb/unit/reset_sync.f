@@ -1,0 +1,2 @@
+rtl/common/qdec_reset_sync.sv
+tb/unit/tb_reset_sync.sv
