@@ -79,11 +79,6 @@ set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# The raw ring reset also reaches ring_ready through the synchronizer's
-# test bypass, which test_mode holds off here. Give that path the same core
-# period inside the top, on top of the output's 10 ns budget.
-set_max_delay 11000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_ready]
-
 # Crossings between core_clk and ring_clk
 # apply_req, apply_ack and ring_frozen each enter a three-stage synchronizer,
 # those of ring_frozen inside the tiles. Bound each to one core period without
