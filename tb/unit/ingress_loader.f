@@ -1,4 +1,6 @@
 rtl/common/qdec_pkg.sv
+tb/models/INVx1_ASAP7_75t_L.sv
+tb/models/AO22x1_ASAP7_75t_L.sv
 rtl/common/qdec_reset_sync.sv
 rtl/common/qdec_sram_256x64.sv
 tb/models/fakeram_256x64.sv

@@ -1,6 +1,8 @@
 rtl/common/qdec_pkg.sv
 rtl/common/qdec_graph_pkg.sv
 rtl/common/qdec_sync.sv
+tb/models/INVx1_ASAP7_75t_L.sv
+tb/models/AO22x1_ASAP7_75t_L.sv
 rtl/common/qdec_reset_sync.sv
 rtl/common/qdec_clock_gate.sv
 rtl/common/qdec_sram_256x64.sv
@@ -20,7 +22,7 @@ rtl/top/qdec_committer.sv
 rtl/top/qdec_ring_ctrl.sv
 rtl/top/qdec_top.sv
 tb/unit/spine_controller.sv
-tb/unit/ICGx1_ASAP7_75t_L.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram_256x128.sv
 tb/unit/tb_spine.sv

@@ -1,3 +1,3 @@
 -f tb/unit/tile_rtl.f
-tb/unit/ICGx1_ASAP7_75t_L.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
 tb/unit/tile_tb.sv
