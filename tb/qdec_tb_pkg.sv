@@ -1,0 +1,64 @@
+// QDEC testbench package
+
+package qdec_tb_pkg;
+
+  import qdec_pkg::*;
+  import qdec_graph_pkg::*;
+
+  // ring layout
+  localparam int SEGMENT_STAGES = 1 + NUM_EDGES;
+  localparam int RING_STAGES = NUM_TILES * SEGMENT_STAGES;
+
+  // specification figures used by the checks
+  localparam int SYNC_STAGES = 3;
+  localparam int HISTORY_ROUNDS = 256;
+  localparam int COMMIT_WORDS = 256;
+  localparam int WINDOW_ROUNDS = 2 * COMMIT_ROUNDS;
+  localparam int RESET_NS = 100;
+
+  // file buffers
+  localparam int MAX_BEATS = 65536;
+
+  // Monitor codes, one per tile. The models read them and the bench
+  // writes them, so a capture shows whichever codes were set last.
+  logic [RING_W-1:0] monitor_code [NUM_TILES];
+
+  // Find the tile of a monitor from its instance path, which always holds
+  // u_tileN because the top places the tiles under those names.
+  function automatic int monitor_tile(string path);
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_tile" && path[i + 6] >= "0" && path[i + 6] <= "7") begin
+        return path[i + 6] - "0";
+      end
+    end
+    return -1;
+  endfunction
+
+  // Directed cases of the model, decoded in this order
+  localparam int DIRECTED_CASES = 15;
+
+  function automatic string directed_case(int index);
+    case (index)
+      0: return "directed_pair";
+      1: return "directed_boundary";
+      2: return "directed_line";
+      3: return "directed_triangle";
+      4: return "directed_far_boundary";
+      5: return "directed_large_pair";
+      6: return "directed_absorb_chain";
+      7: return "directed_two_pairs";
+      8: return "directed_open_future";
+      9: return "directed_inner_pair";
+      10: return "directed_absorb_west";
+      11: return "directed_absorb_east";
+      12: return "directed_blossom";
+      13: return "directed_zero";
+      default: return "directed_expand";
+    endcase
+  endfunction
+
+  function automatic bit beat_last(logic [SYN_W-1:0] beat);
+    return beat[SYN_LAST_BIT];
+  endfunction
+
+endpackage
