@@ -46,11 +46,35 @@ module qdec_edge
   output logic                absorb_v
 );
 
-  localparam logic [SAT_W-1:0] LIMIT_NONE = '1;
   localparam logic [RING_W-2:0] HALF_DEFAULT = WEIGHT_DEFAULT[WEIGHT_W-1:1];
+
+  // Subtract through a prefix carry network. Synthesis builds a ripple
+  // adder, which the late far end of a forward edge cannot afford.
+  function automatic logic [9:0] difference(input logic [9:0] minuend, input logic [9:0] subtrahend);
+    logic [9:0]  half_sum;
+    logic [10:0] carry_generate;
+    logic [10:0] carry_propagate;
+    logic [10:0] next_generate;
+    logic [10:0] next_propagate;
+    half_sum = minuend ^ ~subtrahend;
+    carry_generate = {minuend & ~subtrahend, 1'b1};
+    carry_propagate = {half_sum, 1'b0};
+    for (int span = 1; span < 11; span = span * 2) begin
+      next_generate = carry_generate;
+      next_propagate = carry_propagate;
+      for (int i = span; i < 11; i++) begin
+        next_generate[i] = carry_generate[i] || (carry_propagate[i] && carry_generate[i-span]);
+        next_propagate[i] = carry_propagate[i] && carry_propagate[i-span];
+      end
+      carry_generate = next_generate;
+      carry_propagate = next_propagate;
+    end
+    return half_sum ^ carry_generate[9:0];
+  endfunction
 
   logic [RING_W-2:0]   weight_half;
   logic [RING_W-2:0]   weight_half_next;
+  logic [9:0]          reach;
   logic [9:0]          slack;
   logic                tight;
   logic                slack_negative;
@@ -61,6 +85,7 @@ module qdec_edge
   logic                active;
   logic                half_limit;
   logic                full_limit;
+  logic                no_limit;
   logic                conflict;
   logic                link;
   logic                absorb_u_check;
@@ -82,9 +107,12 @@ module qdec_edge
     weight_half <= weight_half_next;
   end
 
-  // subtract the saturated endpoint values
-  assign slack = {2'b00, weight_half, 1'b0} - {2'b00, u_grown} - {2'b00, v_grown};
-  assign tight = slack == '0;
+  // The far end of a forward edge arrives late on the east link, so take
+  // the near end off the weight first and leave one adder and one compare
+  // for the far end.
+  assign reach = {2'b00, weight_half, 1'b0} - {2'b00, u_grown};
+  assign slack = FORWARD ? difference(reach, {2'b00, v_grown}) : reach - {2'b00, v_grown};
+  assign tight = reach == {2'b00, v_grown};
   assign slack_negative = slack[9];
 
   // classify the endpoints
@@ -96,17 +124,13 @@ module qdec_edge
   assign half_limit = active && u_grows && v_grows;
   assign full_limit = active && ((u_grows && v_stays) || (v_grows && u_stays));
 
-  // choose the step limit
+  // Choose the step limit, all ones for none and 0 for a negative slack.
+  // The slack bits come last, so they enter the final gate.
+  assign no_limit = !(half_limit || full_limit);
+
   always_comb begin
-    limit_next = LIMIT_NONE;
-    if (half_limit) begin
-      limit_next = slack[SAT_W:1];
-    end
-    if (full_limit) begin
-      limit_next = slack[SAT_W-1:0];
-    end
-    if ((half_limit || full_limit) && slack_negative) begin
-      limit_next = '0;
+    for (int i = 0; i < SAT_W; i++) begin
+      limit_next[i] = no_limit || (!slack_negative && ((full_limit && slack[i]) || (half_limit && slack[i+1])));
     end
   end
 
@@ -144,7 +168,7 @@ module qdec_edge
     end
   end
 
-  a_limit_not_negative: assert property (@(posedge clk) disable iff (!rst_n)
+  a_limit_not_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (half_limit || full_limit) |-> !slack_negative);
 
 endmodule

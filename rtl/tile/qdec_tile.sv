@@ -151,9 +151,10 @@ module qdec_tile
   logic [NODE_W-1:0]                     link_node;
   logic [NODE_W-1:0]                     link_arg;
 
-  // local resets
+  // local resets and tile index
   logic                                  core_reset_n;
   logic                                  ring_reset_n;
+  logic [TILE_ID_W-1:0]                  tile_index;
 
   // vertex state
   logic [NUM_VERTICES-1:0]               defect;
@@ -213,7 +214,6 @@ module qdec_tile
   // readout
   logic [127:0]                          correction;
   logic [DATA_W-1:0]                     read_data;
-  logic                                  absorbed_any;
 
   // Register both resets at the tile edge, so their fan-out starts from a
   // flip-flop and not from the port budget.
@@ -225,11 +225,17 @@ module qdec_tile
     ring_reset_n <= ring_rst_n;
   end
 
+  // The tile index is tied at the top but arrives with the broadcast's port
+  // budget. Register it, so that address decodes start from a flip-flop.
+  always_ff @(posedge core_clk) begin
+    tile_index <= tile_id;
+  end
+
   // register commands and reduce the check
   qdec_tile_node u_tile_node (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .tile_id(tile_id),
+    .tile_id(tile_index),
     .bc_valid(bc_valid),
     .bc_op(bc_op),
     .bc_node(bc_node),
@@ -273,7 +279,7 @@ module qdec_tile
     .east_node(east_node),
     .edge_limit(edge_limit),
     .edge_selected(edge_selected),
-    .absorbed(absorbed_any),
+    .absorbed(absorbed),
     .busy(busy),
     .read_data(read_data),
     .rd_step(rd_step),
@@ -368,7 +374,7 @@ module qdec_tile
       .clk(core_clk),
       .rst_n(core_reset_n),
       .scan_en(scan_en),
-      .tile_id(tile_id),
+      .tile_id(tile_index),
       .clear(clear),
       .clear_records(clear_records),
       .grow(grow),
@@ -410,7 +416,6 @@ module qdec_tile
     assign east_free[x] = east_node[x] == NODE_NONE;
   end
 
-  assign absorbed_any = |absorbed;
   assign boundary_in_a = link_node == NODE_BOUNDARY;
   assign boundary_in_b = link_arg == NODE_BOUNDARY;
 

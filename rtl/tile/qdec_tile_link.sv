@@ -204,9 +204,9 @@ module qdec_tile_link
   assign busy = token_valid || east_token_out[VERTEX_W] || west_token_out[FORWARD_W];
 
   // check that one token exists
-  a_token_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_token_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     token_valid |-> !(trace || west_arrives || east_arrives));
-  a_one_arrival: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(west_arrives && east_arrives));
 
 endmodule

@@ -58,7 +58,7 @@ module qdec_tile_node
   input  logic [NUM_VERTICES-1:0][NODE_W-1:0]  east_node,
   input  logic [NUM_EDGES-1:0][SAT_W-1:0]      edge_limit,
   input  logic [NUM_EDGES-1:0]                 edge_selected,
-  input  logic                                 absorbed,
+  input  logic [NUM_VERTICES-1:0]              absorbed,
   input  logic                                 busy,
   input  logic [DATA_W-1:0]                    read_data,
 
@@ -75,22 +75,62 @@ module qdec_tile_node
   output logic [DATA_W-1:0]                    rd_data
 );
 
-  localparam int VERTEX_GROUP = 8;
+  localparam int VERTEX_GROUP = 4;
   localparam int VERTEX_GROUPS = (NUM_VERTICES + VERTEX_GROUP - 1) / VERTEX_GROUP;
   localparam int EDGE_GROUP = 16;
   localparam int EDGE_GROUPS = (NUM_EDGES + EDGE_GROUP - 1) / EDGE_GROUP;
-  localparam logic [SAT_W-1:0] LIMIT_NONE = '1;
+  localparam int STEP_INPUTS = 12;
 
-  // find the minimum of 16 values by tree
-  function automatic logic [GROWN_W-1:0] minimum_of_16(input logic [15:0][GROWN_W-1:0] values);
-    logic [15:0][GROWN_W-1:0] level;
-    level = values;
-    for (int width = 8; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        level[i] = (level[2*i] < level[2*i+1]) ? level[2*i] : level[2*i+1];
-      end
+  // find the smaller of two values
+  function automatic logic [GROWN_W-1:0] minimum_of_2(input logic [GROWN_W-1:0] first,
+                                                      input logic [GROWN_W-1:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
+  // Compare all six pairs at once, so that a level costs one comparator
+  // and a select. The lowest index wins a tie.
+  function automatic logic [3:0] smallest_of_4(input logic [3:0][GROWN_W-1:0] keys);
+    logic [3:0] pick;
+    logic       le01;
+    logic       le02;
+    logic       le03;
+    logic       le12;
+    logic       le13;
+    logic       le23;
+    le01 = keys[0] <= keys[1];
+    le02 = keys[0] <= keys[2];
+    le03 = keys[0] <= keys[3];
+    le12 = keys[1] <= keys[2];
+    le13 = keys[1] <= keys[3];
+    le23 = keys[2] <= keys[3];
+    pick[0] = le01 && le02 && le03;
+    pick[1] = !le01 && le12 && le13;
+    pick[2] = !le02 && !le12 && le23;
+    pick[3] = !le03 && !le13 && !le23;
+    return pick;
+  endfunction
+
+  function automatic logic [GROWN_W-1:0] select_of_4(input logic [3:0] pick,
+                                                     input logic [3:0][GROWN_W-1:0] values);
+    logic [GROWN_W-1:0] result;
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      result = result | (values[i] & {GROWN_W{pick[i]}});
     end
-    return level[0];
+    return result;
+  endfunction
+
+  function automatic logic [GROWN_W-1:0] minimum_of_4(input logic [3:0][GROWN_W-1:0] values);
+    return select_of_4(smallest_of_4(values), values);
+  endfunction
+
+  // find the minimum of 16 values in two levels
+  function automatic logic [GROWN_W-1:0] minimum_of_16(input logic [15:0][GROWN_W-1:0] values);
+    logic [3:0][GROWN_W-1:0] level;
+    for (int i = 0; i < 4; i++) begin
+      level[i] = minimum_of_4(values[4*i +: 4]);
+    end
+    return minimum_of_4(level);
   endfunction
 
   // find the lowest set flag by tree
@@ -177,7 +217,7 @@ module qdec_tile_node
   logic [DATA_W-1:0]                     read_data_e1;
   logic [DATA_W-1:0]                     read_data_e2;
   logic [DATA_W-1:0]                     read_data_e3;
-  logic                                  absorbed_e3;
+  logic [NUM_VERTICES-1:0]               absorbed_e3;
 
   logic [VERTEX_GROUPS-1:0][GROWN_W-1:0] vertex_minimum_next;
   logic [VERTEX_GROUPS-1:0][GROWN_W-1:0] vertex_minimum;
@@ -291,10 +331,10 @@ module qdec_tile_node
     read_data_e1 <= read_data;
   end
 
-  // reduce shrinking vertices and find zero events
+  // reduce shrinking vertices by fours and find zero events
   always_comb begin
     for (int g = 0; g < VERTEX_GROUPS; g++) begin
-      logic [15:0][GROWN_W-1:0] values;
+      logic [VERTEX_GROUP-1:0][GROWN_W-1:0] values;
       values = '1;
       for (int i = 0; i < VERTEX_GROUP; i++) begin
         if (g * VERTEX_GROUP + i < NUM_VERTICES) begin
@@ -303,7 +343,7 @@ module qdec_tile_node
           end
         end
       end
-      vertex_minimum_next[g] = minimum_of_16(values);
+      vertex_minimum_next[g] = minimum_of_2(minimum_of_2(values[0], values[1]), minimum_of_2(values[2], values[3]));
     end
     for (int v = 0; v < NUM_VERTICES; v++) begin
       zero_next[v] = speed[v] == SPEED_SHRINK && defect[v] && grown[v] == '0;
@@ -377,24 +417,32 @@ module qdec_tile_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       find_link_e3 <= 1'b0;
-      absorbed_e3 <= 1'b0;
+      absorbed_e3 <= '0;
     end else begin
       find_link_e3 <= find_link_e2;
       absorbed_e3 <= absorbed;
     end
   end
 
-  // take the smallest step
+  // Take the smallest step. The shrinking vertices compete with their
+  // value saturated to 8 bits and win every tie, so a step above 254 can
+  // only come from them, and then with all its 12 bits.
   always_comb begin
-    logic [15:0][GROWN_W-1:0] values;
-    values = '1;
+    logic [STEP_INPUTS-1:0][GROWN_W-1:0] groups;
+    logic [3:0][GROWN_W-1:0]             keys;
+    logic [3:0][GROWN_W-1:0]             values;
+
+    groups = '1;
     for (int g = 0; g < EDGE_GROUPS; g++) begin
-      if (edge_minimum[g] != LIMIT_NONE) begin
-        values[g] = {{(GROWN_W-SAT_W){1'b0}}, edge_minimum[g]};
-      end
+      groups[g] = {{(GROWN_W-SAT_W){1'b0}}, edge_minimum[g]};
     end
-    values[15] = shrink_minimum;
-    step = minimum_of_16(values);
+    for (int i = 1; i < 4; i++) begin
+      keys[i] = minimum_of_4(groups[4*(i-1) +: 4]);
+    end
+    keys[0] = (|shrink_minimum[GROWN_W-1:SAT_W]) ? GROWN_W'({SAT_W{1'b1}}) : shrink_minimum;
+    values = keys;
+    values[0] = shrink_minimum;
+    step = select_of_4(smallest_of_4(keys), values);
   end
 
   // find the endpoints of the selected edge or zero vertex
@@ -473,7 +521,7 @@ module qdec_tile_node
       rd_data <= '0;
     end else begin
       rd_step <= step;
-      rd_absorb <= absorbed_e3;
+      rd_absorb <= |absorbed_e3;
       rd_busy <= busy;
       rd_data <= read_data_e3;
       rd_kind <= KIND_NONE;

@@ -58,6 +58,8 @@ module qdec_vertex
   logic               shrinking;
   logic [GROWN_W-1:0] grown_step;
   logic               reaches_zero;
+  logic               stepping;
+  logic               releasing;
   logic               defect_next;
   logic [GROWN_W-1:0] grown_next;
   logic [SPEED_W-1:0] speed_next;
@@ -75,10 +77,14 @@ module qdec_vertex
   assign node_matches = node == command_node;
   assign owner_matches = owner == command_arg[OWNER_W-1:0];
 
-  // share one adder for grow and shrink
+  // Share one adder for grow and shrink. A shrink reaches zero exactly
+  // when the value equals the grown value, so compare instead of waiting
+  // for the sum.
   assign shrinking = speed == SPEED_SHRINK;
   assign grown_step = grown + (command_value ^ {GROWN_W{shrinking}}) + GROWN_W'(shrinking);
-  assign reaches_zero = grown_step == '0;
+  assign reaches_zero = grown == command_value;
+  assign stepping = grow && (speed == SPEED_GROW || shrinking);
+  assign releasing = grow && shrinking && reaches_zero && !defect;
 
   // work out the next state
   always_comb begin
@@ -88,26 +94,15 @@ module qdec_vertex
     owner_next = owner;
     pedge_next = pedge;
 
-    // absorb a free vertex into the grower's node
-    if (absorb && free) begin
-      grown_next = '0;
-      speed_next = SPEED_GROW;
-      node_next = absorb_node;
-      owner_next = absorb_owner;
-      pedge_next = absorb_edge;
-    end
-
     // grow, shrink and release
-    if (grow && (speed == SPEED_GROW || shrinking)) begin
+    if (stepping) begin
       grown_next = grown_step;
     end
-    if (grow && shrinking) begin
-      if (reaches_zero && !defect) begin
-        speed_next = SPEED_STAY;
-        node_next = NODE_NONE;
-        owner_next = OWNER_NONE;
-        pedge_next = PEDGE_NONE;
-      end
+    if (releasing) begin
+      speed_next = SPEED_STAY;
+      node_next = NODE_NONE;
+      owner_next = OWNER_NONE;
+      pedge_next = PEDGE_NONE;
     end
 
     // Clear also runs during core reset, with the defect flag taken as 0.
@@ -134,6 +129,20 @@ module qdec_vertex
     end
     if (set_node_owner && node_matches && owner_matches) begin
       node_next = command_value[NODE_W-1:0];
+    end
+
+    // Absorb a free vertex into the grower's node. This comes last because
+    // the flags arrive late on the links. Clear and release take precedence,
+    // and a grow step keeps the grown value. Node commands never match a
+    // free vertex.
+    if (absorb && free && !clear && !releasing) begin
+      speed_next = SPEED_GROW;
+      node_next = absorb_node;
+      owner_next = absorb_owner;
+      pedge_next = absorb_edge;
+    end
+    if (absorb && free && !clear && !stepping) begin
+      grown_next = '0;
     end
   end
 
@@ -189,11 +198,11 @@ module qdec_vertex
   end
 
   // check the invariants
-  a_free_grown_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_grown_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free |-> grown == '0);
-  a_free_stays: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_stays: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free |-> speed == SPEED_STAY);
-  a_no_grown_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_grown_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (grow && speed == SPEED_SHRINK) |-> command_value <= grown);
 
 endmodule

@@ -151,6 +151,51 @@ module tile_tb;
     return -1;
   endfunction
 
+  function automatic bit has_boundary(input int vertex);
+    for (int e = 0; e < NUM_LOCAL_EDGES; e++) begin
+      if (EDGE_KIND[e] == EDGE_KIND_BOUNDARY && EDGE_U[e] == 8'(vertex)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [NUM_VERTICES-1:0] vertex_bit(input int vertex);
+    logic [NUM_VERTICES-1:0] flags;
+    flags = '0;
+    flags[vertex] = 1'b1;
+    return flags;
+  endfunction
+
+  // give every edge of a tile its own weight
+  function automatic int distinct_weight(input int index);
+    return 2 + 2 * ((index * 29 + 11) % 126);
+  endfunction
+
+  // smallest limit of tile 0 with only this vertex growing from 0
+  function automatic int lone_defect_step(input int vertex);
+    int smallest;
+    smallest = int'(STEP_INFINITE);
+    for (int e = 0; e < NUM_EDGES; e++) begin
+      if (EDGE_U[e] == 8'(vertex) || (EDGE_KIND[e] == EDGE_KIND_SPACE && EDGE_V[e] == 8'(vertex))) begin
+        smallest = (distinct_weight(e) < smallest) ? distinct_weight(e) : smallest;
+      end
+    end
+    return smallest;
+  endfunction
+
+  // smallest limit of tile 0 with every vertex growing from 0
+  function automatic int all_defects_step();
+    int smallest;
+    int limit;
+    smallest = int'(STEP_INFINITE);
+    for (int e = 0; e < NUM_EDGES; e++) begin
+      limit = (EDGE_KIND[e] == EDGE_KIND_SPACE) ? distinct_weight(e) / 2 : distinct_weight(e);
+      smallest = (limit < smallest) ? limit : smallest;
+    end
+    return smallest;
+  endfunction
+
   function automatic logic [NODE_W-1:0] defect_node(input int tile, input int vertex);
     return {1'b0, 3'(tile), 6'(vertex)};
   endfunction
@@ -271,9 +316,16 @@ module tile_tb;
   logic bit_value;
   logic [RING_W-1:0] stages [STAGES];
   logic [RING_W-1:0] ring_seen [STAGES];
+  int a;
+  int b;
+  int c;
+  int d;
+  int far;
+  int vertex;
+  int shrunk;
   int e_ab;
   int e_ac;
-  int e_bc_second;
+  int e_dc;
   int time_a;
   int diagonal_a;
   logic [12:0] busy_trace;
@@ -305,14 +357,42 @@ module tile_tb;
     core_rst_n = 1'b1;
     settle();
 
-    // vertices a = 0, b = 4, c = 5 and their edges
-    e_ab = space_edge(0, 4);
-    e_ac = space_edge(0, 5);
-    e_bc_second = space_edge(1, 5);
-    time_a = forward_edge(EDGE_KIND_TIME, 0);
-    diagonal_a = forward_edge(EDGE_KIND_DIAGONAL, 0);
-    check(e_ab >= 0 && e_ac >= 0 && e_bc_second >= 0 && time_a >= 0 && diagonal_a >= 0, "graph has the test edges");
-    check(EDGE_V[diagonal_a] == 8'd5, "diagonal edge of vertex 0 ends on vertex 5");
+    // Pick the test vertices from the graph tables. Vertex a has no
+    // boundary edge, and its first diagonal ends on c, which is also its
+    // neighbour in the round. Edge a-b has a lower index than a-c, and d
+    // is a neighbour of c, not of a, behind edge a-c.
+    a = -1;
+    for (int v = 0; v < NUM_VERTICES && a < 0; v++) begin
+      diagonal_a = forward_edge(EDGE_KIND_DIAGONAL, v);
+      if (diagonal_a >= 0 && !has_boundary(v)) begin
+        c = int'(EDGE_V[diagonal_a]);
+        e_ac = space_edge(v, c);
+        b = -1;
+        for (int e = 0; e < e_ac; e++) begin
+          if (b < 0 && EDGE_KIND[e] == EDGE_KIND_SPACE && EDGE_U[e] == 8'(v)) begin
+            b = int'(EDGE_V[e]);
+          end
+        end
+        d = -1;
+        for (int x = 0; x < NUM_VERTICES; x++) begin
+          if (d < 0 && x != v && x != b && space_edge(x, c) > e_ac && space_edge(x, v) < 0) begin
+            d = x;
+          end
+        end
+        if (e_ac >= 0 && b >= 0 && d >= 0) begin
+          a = v;
+        end
+      end
+    end
+    check(a >= 0, "graph has the test vertices");
+    e_ab = space_edge(a, b);
+    e_dc = space_edge(d, c);
+    time_a = forward_edge(EDGE_KIND_TIME, a);
+    far = NUM_VERTICES - 1;
+    check(e_ab >= 0 && e_ac >= 0 && e_dc >= 0 && time_a >= 0 && diagonal_a >= 0, "graph has the test edges");
+    check(far != a && far != b && far != c, "last vertex is clear of the test edges");
+    $display("test vertices a %0d, b %0d, c %0d, d %0d, edges a-b %0d, a-c %0d, d-c %0d, time %0d, diagonal %0d",
+             a, b, c, d, e_ab, e_ac, e_dc, time_a, diagonal_a);
 
     $display("reset state");
     for (int t = 0; t < TILES; t++) begin
@@ -323,12 +403,12 @@ module tile_tb;
     expect_vertex(1, 7, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "vertex after reset");
 
     $display("read latency");
-    load_defects(0, 40'h11);
+    load_defects(0, vertex_bit(a) | vertex_bit(b));
     @(negedge core_clk);
     bc_valid = 1'b1;
     bc_op = OP_READ_VERTEX;
     bc_value = '0;
-    bc_addr = address(0, 4);
+    bc_addr = address(0, b);
     @(negedge core_clk);
     bc_valid = 1'b0;
     bc_op = OP_NOP;
@@ -350,48 +430,48 @@ module tile_tb;
     command(OP_GROW, '0, '0, 12'd1, '0, r);
     check_value(r[0].kind, KIND_CONFLICT, "grow-grow tight edge is a conflict");
     check_value(r[0].step, 12'd0, "step of a tight grow-grow edge");
-    check_value(r[0].node_a, defect_node(0, 0), "conflict node A is the first endpoint");
-    check_value(r[0].node_b, defect_node(0, 4), "conflict node B");
-    check_value(r[0].vert_a, vertex_ref(0, 0), "conflict vertex A");
-    check_value(r[0].vert_b, vertex_ref(0, 4), "conflict vertex B");
+    check_value(r[0].node_a, defect_node(0, a), "conflict node A is the first endpoint");
+    check_value(r[0].node_b, defect_node(0, b), "conflict node B");
+    check_value(r[0].vert_a, vertex_ref(0, a), "conflict vertex A");
+    check_value(r[0].vert_b, vertex_ref(0, b), "conflict vertex B");
     check_value(r[0].edge_ref, address(0, e_ab), "conflict edge");
     check_value(r[0].absorb, 1'b0, "no absorption below the weight");
 
     $display("zero event and absorption across a link");
-    command(OP_SET_SPEED, defect_node(0, 4), '0, 12'(SPEED_SHRINK), '0, r);
+    command(OP_SET_SPEED, defect_node(0, b), '0, 12'(SPEED_SHRINK), '0, r);
     check_value(r[0].step, 12'd1, "step limited by the grow-free edges and the shrinking value");
     check_value(r[0].kind, KIND_NONE, "grow-shrink tight edge is not a conflict");
     command(OP_GROW, '0, '0, 12'd1, '0, r);
     check_value(r[0].kind, KIND_ZERO, "shrinking defect at zero");
-    check_value(r[0].node_a, defect_node(0, 4), "zero event node");
-    check_value(r[0].vert_a, vertex_ref(0, 4), "zero event vertex");
+    check_value(r[0].node_a, defect_node(0, b), "zero event node");
+    check_value(r[0].vert_a, vertex_ref(0, b), "zero event vertex");
     check_value(r[0].step, 12'd0, "step at a zero event");
     check_value(r[0].absorb, 1'b1, "tile 0 absorbs its own neighbour");
     check_value(r[1].absorb, 1'b1, "tile 1 absorbs over the west link");
     check_value(r[2].absorb, 1'b1, "tile 2 absorbs over its own forward edge");
     settle();
-    expect_vertex(0, 5, '0, SPEED_GROW, 1'b0, 8'(e_ac), defect_node(0, 0), vertex_ref(0, 0), "vertex absorbed locally");
-    expect_vertex(1, 0, '0, SPEED_GROW, 1'b0, 8'(NUM_EDGES + time_a - NUM_LOCAL_EDGES), defect_node(0, 0),
-                  vertex_ref(0, 0), "vertex absorbed from the west");
-    expect_vertex(1, 5, '0, SPEED_GROW, 1'b0, 8'(NUM_EDGES + diagonal_a - NUM_LOCAL_EDGES), defect_node(0, 0),
-                  vertex_ref(0, 0), "vertex absorbed over a diagonal from the west");
-    expect_vertex(2, 0, '0, SPEED_GROW, 1'b0, 8'(time_a), defect_node(0, 0), vertex_ref(0, 0),
+    expect_vertex(0, c, '0, SPEED_GROW, 1'b0, 8'(e_ac), defect_node(0, a), vertex_ref(0, a), "vertex absorbed locally");
+    expect_vertex(1, a, '0, SPEED_GROW, 1'b0, 8'(NUM_EDGES + time_a - NUM_LOCAL_EDGES), defect_node(0, a),
+                  vertex_ref(0, a), "vertex absorbed from the west");
+    expect_vertex(1, c, '0, SPEED_GROW, 1'b0, 8'(NUM_EDGES + diagonal_a - NUM_LOCAL_EDGES), defect_node(0, a),
+                  vertex_ref(0, a), "vertex absorbed over a diagonal from the west");
+    expect_vertex(2, a, '0, SPEED_GROW, 1'b0, 8'(time_a), defect_node(0, a), vertex_ref(0, a),
                   "vertex absorbed by a grower in the east");
-    expect_vertex(0, 4, '0, SPEED_SHRINK, 1'b1, PEDGE_NONE, defect_node(0, 4), vertex_ref(0, 4), "shrinking defect kept");
+    expect_vertex(0, b, '0, SPEED_SHRINK, 1'b1, PEDGE_NONE, defect_node(0, b), vertex_ref(0, b), "shrinking defect kept");
     command(OP_GROW, '0, '0, 12'd0, '0, r);
     check_value(r[0].absorb | r[1].absorb | r[2].absorb, 1'b0, "one absorption evaluation per grow");
 
     $display("find-link");
-    command(OP_FIND_LINK, defect_node(0, 0), defect_node(0, 4), '0, '0, r);
+    command(OP_FIND_LINK, defect_node(0, a), defect_node(0, b), '0, '0, r);
     check_value(r[0].kind, KIND_LINK, "link between the two defect nodes");
     check_value(r[0].edge_ref, address(0, e_ab), "link edge");
-    check_value(r[0].node_a, defect_node(0, 0), "link node A");
-    check_value(r[0].vert_a, vertex_ref(0, 0), "link vertex A");
-    check_value(r[0].vert_b, vertex_ref(0, 4), "link vertex B");
-    command(OP_FIND_LINK, defect_node(0, 4), defect_node(0, 0), '0, '0, r);
-    check_value(r[0].vert_a, vertex_ref(0, 4), "link endpoint A follows bc_node");
-    check_value(r[0].node_b, defect_node(0, 0), "link node B follows bc_arg");
-    command(OP_FIND_LINK, defect_node(0, 4), NODE_BOUNDARY, '0, '0, r);
+    check_value(r[0].node_a, defect_node(0, a), "link node A");
+    check_value(r[0].vert_a, vertex_ref(0, a), "link vertex A");
+    check_value(r[0].vert_b, vertex_ref(0, b), "link vertex B");
+    command(OP_FIND_LINK, defect_node(0, b), defect_node(0, a), '0, '0, r);
+    check_value(r[0].vert_a, vertex_ref(0, b), "link endpoint A follows bc_node");
+    check_value(r[0].node_b, defect_node(0, a), "link node B follows bc_arg");
+    command(OP_FIND_LINK, defect_node(0, b), NODE_BOUNDARY, '0, '0, r);
     check_value(r[0].kind, KIND_NONE, "no tight boundary edge");
 
     $display("trace across a link");
@@ -399,7 +479,7 @@ module tile_tb;
     @(negedge core_clk);
     bc_valid = 1'b1;
     bc_op = OP_TRACE;
-    bc_addr = address(1, 0);
+    bc_addr = address(1, a);
     @(negedge core_clk);
     bc_valid = 1'b0;
     bc_op = OP_NOP;
@@ -412,19 +492,19 @@ module tile_tb;
     settle();
     misc(MISC_PUSH_FLIPS, address(0, 0));
     settle();
-    expect_vertex(1, 0, '0, SPEED_GROW, 1'b1, 8'(NUM_EDGES + time_a - NUM_LOCAL_EDGES), defect_node(0, 0),
-                  vertex_ref(0, 0), "pushed flip of the traced time edge");
+    expect_vertex(1, a, '0, SPEED_GROW, 1'b1, 8'(NUM_EDGES + time_a - NUM_LOCAL_EDGES), defect_node(0, a),
+                  vertex_ref(0, a), "pushed flip of the traced time edge");
 
     $display("trace towards the east and correction readout");
-    command(OP_TRACE, '0, '0, '0, address(0, 5), r);
+    command(OP_TRACE, '0, '0, '0, address(0, c), r);
     settle();
     correction_bit(0, int'(EDGE_QUBIT[e_ac]), bit_value);
     check_value(bit_value, 1'b1, "correction bit of the traced space edge");
-    command(OP_TRACE, '0, '0, '0, address(2, 0), r);
+    command(OP_TRACE, '0, '0, '0, address(2, a), r);
     settle();
     misc(MISC_PUSH_FLIPS, address(2, 0));
     settle();
-    expect_vertex(0, 0, 12'd2, SPEED_GROW, 1'b0, PEDGE_NONE, defect_node(0, 0), vertex_ref(0, 0),
+    expect_vertex(0, a, 12'd2, SPEED_GROW, 1'b0, PEDGE_NONE, defect_node(0, a), vertex_ref(0, a),
                   "pushed flip from tile 2 toggles the east defect");
 
     $display("flip command and correction vector");
@@ -439,41 +519,41 @@ module tile_tb;
     check_value(data, '0, "clear drops every flip");
 
     $display("lowest edge wins an absorption");
-    load_defects(0, 40'h3);
-    load_defects(1, 40'h0);
-    load_defects(2, 40'h0);
+    load_defects(0, vertex_bit(a) | vertex_bit(d));
+    load_defects(1, '0);
+    load_defects(2, '0);
     command(OP_CLEAR, '0, '0, '0, '0, r);
     command(OP_GROW, '0, '0, 12'd2, '0, r);
     settle();
-    expect_vertex(0, 5, '0, SPEED_GROW, 1'b0, 8'(e_ac), defect_node(0, 0), vertex_ref(0, 0),
+    expect_vertex(0, c, '0, SPEED_GROW, 1'b0, 8'(e_ac), defect_node(0, a), vertex_ref(0, a),
                   "two growers, the lower edge wins");
 
     $display("release, node commands and records");
-    load_defects(0, 40'h1);
-    load_defects(1, 40'h0);
-    load_defects(2, 40'h0);
+    load_defects(0, vertex_bit(a));
+    load_defects(1, '0);
+    load_defects(2, '0);
     command(OP_CLEAR, '0, '0, '0, '0, r);
     settle();
     command(OP_GROW, '0, '0, 12'd2, '0, r);
     settle();
     command(OP_GROW, '0, '0, 12'd1, '0, r);
-    command(OP_SET_SPEED, defect_node(0, 0), '0, 12'(SPEED_SHRINK), '0, r);
+    command(OP_SET_SPEED, defect_node(0, a), '0, 12'(SPEED_SHRINK), '0, r);
     check_value(r[0].step, 12'd1, "shrinking vertices offer their grown value");
     check_value(r[1].step, 12'd1, "shrinking vertex absorbed from the west");
     command(OP_GROW, '0, '0, 12'd1, '0, r);
     settle();
-    expect_vertex(0, 5, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "released vertex");
-    expect_vertex(1, 0, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "released vertex in the east");
-    expect_vertex(0, 0, 12'd2, SPEED_SHRINK, 1'b1, PEDGE_NONE, defect_node(0, 0), vertex_ref(0, 0), "defect keeps shrinking");
-    command(OP_SET_SPEED, defect_node(0, 0), '0, 12'(SPEED_STAY), '0, r);
-    command(OP_SET_NODE, defect_node(0, 0), 10'h205, '0, '0, r);
+    expect_vertex(0, c, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "released vertex");
+    expect_vertex(1, a, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "released vertex in the east");
+    expect_vertex(0, a, 12'd2, SPEED_SHRINK, 1'b1, PEDGE_NONE, defect_node(0, a), vertex_ref(0, a), "defect keeps shrinking");
+    command(OP_SET_SPEED, defect_node(0, a), '0, 12'(SPEED_STAY), '0, r);
+    command(OP_SET_NODE, defect_node(0, a), 10'h205, '0, '0, r);
     command(OP_SET_NODE, NODE_NONE, 10'h206, '0, '0, r);
-    expect_vertex(0, 0, 12'd2, SPEED_STAY, 1'b1, PEDGE_NONE, 10'h205, vertex_ref(0, 0), "set node");
+    expect_vertex(0, a, 12'd2, SPEED_STAY, 1'b1, PEDGE_NONE, 10'h205, vertex_ref(0, a), "set node");
     expect_vertex(0, 9, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "free vertices ignore node commands");
     command(OP_SET_NODE_OWNER, 10'h205, 10'(vertex_ref(0, 1)), 12'h207, '0, r);
-    expect_vertex(0, 0, 12'd2, SPEED_STAY, 1'b1, PEDGE_NONE, 10'h205, vertex_ref(0, 0), "owner must match");
-    command(OP_SET_NODE_OWNER, 10'h205, 10'(vertex_ref(0, 0)), 12'h207, '0, r);
-    expect_vertex(0, 0, 12'd2, SPEED_STAY, 1'b1, PEDGE_NONE, 10'h207, vertex_ref(0, 0), "set node by owner");
+    expect_vertex(0, a, 12'd2, SPEED_STAY, 1'b1, PEDGE_NONE, 10'h205, vertex_ref(0, a), "owner must match");
+    command(OP_SET_NODE_OWNER, 10'h205, 10'(vertex_ref(0, a)), 12'h207, '0, r);
+    expect_vertex(0, a, 12'd2, SPEED_STAY, 1'b1, PEDGE_NONE, 10'h207, vertex_ref(0, a), "set node by owner");
     command(OP_WRITE_RECORD0, 10'h155, 10'h2aa, 12'h5a5, address(1, 3), r);
     command(OP_WRITE_RECORD1, 10'h0f0, 10'h30f, 12'h123, address(1, 3), r);
     command(OP_READ_RECORD, '0, '0, 12'd0, address(1, 3), r);
@@ -484,7 +564,7 @@ module tile_tb;
     command(OP_READ_RECORD, '0, '0, 12'd1, address(1, 4), r);
     check_value(r[1].data, '0, "record of another vertex keeps the clear value");
     command(OP_CLEAR, 10'h3c3, 10'h01e, 12'hbeb, '0, r);
-    command(OP_READ_RECORD, '0, '0, 12'd0, address(2, 39), r);
+    command(OP_READ_RECORD, '0, '0, 12'd0, address(2, NUM_VERTICES - 1), r);
     check_value(r[2].data, {10'h3c3, 10'h01e, 12'hbeb}, "clear writes every record word 0");
     command(OP_READ_RECORD, '0, '0, 12'd1, address(1, 3), r);
     check_value(r[1].data, {10'h3c3, 10'h01e, 12'hbeb}, "clear writes every record word 1");
@@ -494,19 +574,19 @@ module tile_tb;
     expect_vertex(2, 9, '0, SPEED_STAY, 1'b0, PEDGE_NONE, NODE_NONE, OWNER_NONE, "toggled back");
 
     $display("cross-link conflict and find-link");
-    load_defects(0, 40'h1);
-    load_defects(1, 40'h1);
+    load_defects(0, vertex_bit(a));
+    load_defects(1, vertex_bit(a));
     command(OP_CLEAR, '0, '0, '0, '0, r);
     settle();
     command(OP_GROW, '0, '0, 12'd1, '0, r);
     check_value(r[0].kind, KIND_CONFLICT, "tight time edge between two rounds");
     check_value(r[0].edge_ref, address(0, time_a), "conflict on the time edge");
-    check_value(r[0].vert_b, vertex_ref(1, 0), "endpoint B in the east tile");
-    check_value(r[0].node_b, defect_node(1, 0), "node B from the east shadow");
+    check_value(r[0].vert_b, vertex_ref(1, a), "endpoint B in the east tile");
+    check_value(r[0].node_b, defect_node(1, a), "node B from the east shadow");
     settle();
-    command(OP_FIND_LINK, defect_node(1, 0), defect_node(0, 0), '0, '0, r);
+    command(OP_FIND_LINK, defect_node(1, a), defect_node(0, a), '0, '0, r);
     check_value(r[0].kind, KIND_LINK, "link across the east link");
-    check_value(r[0].vert_a, vertex_ref(1, 0), "link endpoint A in the east tile");
+    check_value(r[0].vert_a, vertex_ref(1, a), "link endpoint A in the east tile");
     check_value(r[0].edge_ref, address(0, time_a), "link edge is the time edge");
 
     $display("forward edge modes");
@@ -548,8 +628,8 @@ module tile_tb;
     end
     stages[1 + e_ab] = 8'd9;
     stages[1 + e_ac] = 8'd0;
-    load_defects(0, 40'h1);
-    load_defects(1, 40'h0);
+    load_defects(0, vertex_bit(a));
+    load_defects(1, '0);
     command(OP_CLEAR, '0, '0, '0, '0, r);
     check_value(r[0].step, 12'd2, "default weights before any apply");
     load_ring(stages);
@@ -563,15 +643,87 @@ module tile_tb;
     misc(MISC_APPLY_WEIGHTS, '0);
     command(OP_NOP, '0, '0, '0, '0, r);
     check_value(r[0].step, 12'd2, "stage value 0 gives weight 2");
-    load_defects(0, 40'h10);
+    load_defects(0, vertex_bit(b));
     command(OP_CLEAR, '0, '0, '0, '0, r);
     check_value(r[0].step, 12'd8, "stage value 9 gives weight 8");
-    load_defects(0, 40'h20);
+    load_defects(0, vertex_bit(c));
     command(OP_CLEAR, '0, '0, '0, '0, r);
     check_value(r[0].step, 12'd2, "the weight-2 edge limits its other endpoint");
-    load_defects(0, 40'h80);
+    load_defects(0, vertex_bit(far));
     command(OP_CLEAR, '0, '0, '0, '0, r);
     check_value(r[0].step, 12'd20, "other edges take the ring value");
+
+    $display("step minimum over every edge");
+    for (int p = 0; p < STAGES; p++) begin
+      stages[p] = 8'd254;
+    end
+    for (int e = 0; e < NUM_EDGES; e++) begin
+      stages[1 + e] = 8'(distinct_weight(e));
+    end
+    load_ring(stages);
+    misc(MISC_APPLY_WEIGHTS, '0);
+    load_defects(1, '0);
+    load_defects(2, '0);
+    settle();
+    for (int v = 0; v < NUM_VERTICES; v++) begin
+      load_defects(0, vertex_bit(v));
+      command(OP_CLEAR, '0, '0, '0, '0, r);
+      check_value(r[0].step, 12'(lone_defect_step(v)), $sformatf("step of a lone defect at vertex %0d", v));
+    end
+    load_defects(0, '1);
+    command(OP_CLEAR, '0, '0, '0, '0, r);
+    check_value(r[0].step, 12'(all_defects_step()), "step with every vertex growing");
+
+    // Merge tile 0 into one node that no edge leaves, so its values can
+    // pass 255 without a negative slack.
+    $display("step from shrinking vertices above 255");
+    command(OP_CONFIG, '0, '0, 12'(FWD_MASKED), address(0, 0), r);
+    command(OP_CONFIG, '0, '0, 12'(FWD_MASKED), address(2, 0), r);
+    for (int v = 0; v < NUM_VERTICES; v++) begin
+      command(OP_SET_NODE, defect_node(0, v), NODE_BOUNDARY, '0, '0, r);
+    end
+    command(OP_GROW, '0, '0, 12'd300, '0, r);
+    command(OP_SET_SPEED, NODE_BOUNDARY, '0, 12'(SPEED_STAY), '0, r);
+    check_value(r[0].step, STEP_INFINITE, "no limit while the merged node stays");
+
+    // Move the vertices out one at a time, each shrunk below all before it
+    for (int i = 0; i < NUM_VERTICES; i++) begin
+      vertex = (i * 7) % NUM_VERTICES;
+      command(OP_SET_NODE_OWNER, NODE_BOUNDARY, 10'(vertex_ref(0, vertex)), 12'h201, '0, r);
+      command(OP_SET_SPEED, 10'h201, '0, 12'(SPEED_SHRINK), '0, r);
+      command(OP_GROW, '0, '0, 12'(i + 1), '0, r);
+      command(OP_SET_NODE, 10'h201, 10'h202, '0, '0, r);
+      command(OP_SET_SPEED, 10'h202, '0, 12'(SPEED_SHRINK), '0, r);
+      command(OP_SET_SPEED, NODE_BOUNDARY, '0, 12'(SPEED_SHRINK), '0, r);
+      check_value(r[0].step, 12'(299 - i), $sformatf("smallest shrinking value at vertex %0d", vertex));
+      check_value(r[0].kind, KIND_NONE, "no event while shrinking above 0");
+      command(OP_SET_SPEED, 10'h202, '0, 12'(SPEED_STAY), '0, r);
+      command(OP_SET_SPEED, NODE_BOUNDARY, '0, 12'(SPEED_STAY), '0, r);
+    end
+
+    // Shrink a and b to 0 in nodes of their own, then let a grow towards b
+    $display("edge limit below a shrinking value above 255");
+    command(OP_SET_NODE_OWNER, 10'h202, 10'(vertex_ref(0, a)), 12'h203, '0, r);
+    command(OP_SET_NODE_OWNER, 10'h202, 10'(vertex_ref(0, b)), 12'h204, '0, r);
+    read_vertex(0, a, 0, data);
+    shrunk = int'(data[GROWN_W-1:0]);
+    command(OP_SET_SPEED, 10'h203, '0, 12'(SPEED_SHRINK), '0, r);
+    command(OP_GROW, '0, '0, 12'(shrunk), '0, r);
+    check_value(r[0].kind, KIND_ZERO, "defect a shrunk to 0");
+    command(OP_SET_SPEED, 10'h203, '0, 12'(SPEED_STAY), '0, r);
+    read_vertex(0, b, 0, data);
+    shrunk = int'(data[GROWN_W-1:0]);
+    command(OP_SET_SPEED, 10'h204, '0, 12'(SPEED_SHRINK), '0, r);
+    command(OP_GROW, '0, '0, 12'(shrunk), '0, r);
+    command(OP_SET_SPEED, 10'h204, '0, 12'(SPEED_STAY), '0, r);
+    command(OP_SET_SPEED, 10'h202, '0, 12'(SPEED_SHRINK), '0, r);
+    check_value(r[0].step, 12'(300 - NUM_VERTICES), "largest group shrinks the least");
+    command(OP_SET_SPEED, 10'h203, '0, 12'(SPEED_GROW), '0, r);
+    check_value(r[0].step, 12'(distinct_weight(e_ab)), "grow-stay edge beats the shrinking values");
+    check_value(r[0].kind, KIND_NONE, "no event on a slack edge");
+    command(OP_CLEAR, '0, '0, '0, '0, r);
+    command(OP_CONFIG, '0, '0, 12'(FWD_LINKED), address(0, 0), r);
+    command(OP_CONFIG, '0, '0, 12'(FWD_LINKED), address(2, 0), r);
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     $finish;
