@@ -101,3 +101,96 @@ link ports                     tile command chapter
                                ``ring_clk``
 ``scan_out``       out   5     chain outputs
 ================== ===== ===== ========================================
+
+Streams
+-------
+
+Both streams transfer a word in each cycle in which valid and ready are
+both 1 at a rising edge of ``core_clk``. Once ``corr_valid`` is 1, it and
+``corr_data`` hold until the word is taken. ``syn_ready`` may fall and
+rise at any time, and the sender may withdraw ``syn_valid``.
+
+Correction words leave in round order, one for every round of every
+stream, and the overflow bit is the only status that can be set besides
+the last-round bit. The history takes up to 256 rounds that have not yet
+been loaded into the window, plus two held in the loader's pipeline.
+``syn_ready`` falls while it is full. A slide that waits for ``corr_ready``
+holds the window, so the history fills behind it.
+
+Weight ring
+-----------
+
+The ring has ``8 * (1 + NUM_EDGES)`` stages, 680 at 7 by 7. ``ring_out`` is
+the last stage of ``u_tile7`` with no further register, so after a shift the
+first value shifted in appears there after all the others. The stages of a
+tile segment are its monitor stage first and then one per edge in edge
+order, so a weight file lists the stages from the last of ``u_tile7`` to
+the monitor stage of ``u_tile0``.
+
+``ring_shift`` and ``ring_capture`` act only while ``ring_ready`` is 1. With
+both in one cycle, every monitor stage loads its code and every edge stage
+shifts. ``ring_apply`` while ``ring_ready`` is 1 starts an apply:
+``ring_ready`` falls, the working weights change at the next slide boundary
+of the core, and ``ring_done`` then rises and ``ring_ready`` returns. While
+the decoder waits for rounds, every cycle is a slide boundary, so an apply
+in an idle decoder completes within a few ring cycles. A slide in progress
+always finishes with the weights it started with.
+
+Shared resources
+----------------
+
+=========================== ==================================================
+Requests that meet          Outcome
+=========================== ==================================================
+ingress write and loader    the write goes first, the read waits one cycle;
+read, history SRAM          no round is lost, reordered or read before its write
+committer write and egress  the write goes first, the read waits one cycle;
+read, correction SRAM       ``corr_data`` does not change while it waits
+apply and a slide           the apply waits for the slide boundary; the slide
+                            decodes with its old weights
+apply and an idle decoder   applied at once, since every idle cycle is a
+                            boundary
+=========================== ==================================================
+
+Resets
+------
+
+Each reset must be held low for at least 100 ns (five ring cycles). The
+design itself needs three cycles of the reset's own clock, so 100 ns
+leaves margin for every synchronizer on the other side of the apply
+handshake. In the cycle in which the synchronized reset asserts,
+``syn_ready``, ``corr_valid`` and ``ring_ready`` are already 0, and they
+stay 0 until the logic behind them leaves reset. A transfer offered in the
+first cycle after a reset ends is taken as usual.
+
+=========================== ==================================================
+Reset                       Effect
+=========================== ==================================================
+``core_rst_n`` alone        empties the window, the history and the correction
+                            FIFO; words not yet taken are lost; the ingress
+                            starts a new stream; every working weight returns
+                            to 2; the ring keeps its stages and state
+``ring_rst_n`` alone        sets the frozen flag, clears ``ring_done`` and any
+                            pending request; the ring stages keep their
+                            content; decoding goes on with the working weights
+                            it has
+both together               both of the above; the decoder starts empty with
+                            default weights
+=========================== ==================================================
+
+An apply meets a reset in one of these ways. In every case all eight tiles
+hold one weight set afterwards.
+
+=============================== ==============================================
+Reset during an apply           Outcome
+=============================== ==============================================
+ring reset before the core has  no tile copies, the old weights stay,
+read the request                ``ring_done`` stays 0; apply again
+ring reset after the copy       every tile holds the new weights, ``ring_done``
+                                stays 0 after the reset
+core reset before the copy      default weights; if the request is still up
+                                when the core leaves reset, the apply completes
+                                at its first boundary
+core reset after the copy       default weights; ``ring_done`` may already be 1,
+                                so you must apply again after any core reset
+=============================== ==============================================
