@@ -204,9 +204,10 @@ Port           Bits  Meaning
 
 A tile reports ``KIND_LINK`` only for ``OP_FIND_LINK``. Otherwise it
 reports its lowest-indexed conflict edge, else its lowest-indexed zero
-vertex, else nothing. The top's tree keeps the record of the lowest tile
-index that reports one, the smallest step, and the OR of the flags and of
-``rd_data``.
+vertex, else nothing. The top's tree ranks the records: a conflict or a
+link first, then a zero on a defect node, then a zero on a blossom. It
+keeps the highest-ranked record, from the lowest tile index among equals,
+the smallest step, and the OR of the flags and of ``rd_data``.
 
 Links
 -----

@@ -47,6 +47,9 @@ module qdec_reduce
   logic [1:0][HALF_TILES-1:0]                smallest;
   logic [1:0][GROWN_W-1:0]                   half_step;
   logic [1:0][1:0]                           half_kind;
+  logic [1:0][1:0]                           half_class;
+  logic [1:0][HALF_TILES-1:0][1:0]           member_class;
+  logic [1:0][1:0]                           half_class_q;
   event_t [1:0]                              half_event;
   logic [1:0][TILE_ID_W-1:0]                 half_tile;
   logic [1:0]                                half_absorb;
@@ -111,7 +114,7 @@ module qdec_reduce
       end
     end
 
-    // Join the flags and keep the event of the lowest tile that reports one
+    // Join the flags and keep the highest-ranked event, the lowest tile among equals
     always_comb begin
       half_kind[half] = KIND_NONE;
       half_event[half] = '0;
@@ -124,12 +127,27 @@ module qdec_reduce
         half_busy[half] = half_busy[half] | rd_busy[MEMBERS[half][slot]];
         half_data[half] = half_data[half] | rd_data[MEMBERS[half][slot]];
       end
-      for (int slot = HALF_TILES - 1; slot >= 0; slot--) begin
-        if (rd_kind[MEMBERS[half][slot]] != KIND_NONE) begin
+      half_class[half] = 2'd0;
+      for (int slot = 0; slot < HALF_TILES; slot++) begin
+        if (member_class[half][slot] > half_class[half]) begin
+          half_class[half] = member_class[half][slot];
           half_kind[half] = rd_kind[MEMBERS[half][slot]];
           half_event[half] = tile_event[MEMBERS[half][slot]];
           half_tile[half] = TILE_ID_W'(MEMBERS[half][slot]);
         end
+      end
+    end
+
+    // Rank each tile's record: a conflict or a link first, then a zero on a
+    // defect node, then a zero on a blossom, as the primal phase takes them
+    always_comb begin
+      for (int slot = 0; slot < HALF_TILES; slot++) begin
+        case (rd_kind[MEMBERS[half][slot]])
+          KIND_CONFLICT: member_class[half][slot] = 2'd3;
+          KIND_LINK: member_class[half][slot] = 2'd3;
+          KIND_ZERO: member_class[half][slot] = rd_node_a[MEMBERS[half][slot]][NODE_W-1] ? 2'd1 : 2'd2;
+          default: member_class[half][slot] = 2'd0;
+        endcase
       end
     end
 
@@ -138,11 +156,13 @@ module qdec_reduce
       if (!rst_n) begin
         half_step_q[half] <= STEP_INFINITE;
         half_kind_q[half] <= KIND_NONE;
+        half_class_q[half] <= 2'd0;
         half_absorb_q[half] <= 1'b0;
         half_busy_q[half] <= 1'b0;
       end else begin
         half_step_q[half] <= half_step[half];
         half_kind_q[half] <= half_kind[half];
+        half_class_q[half] <= half_class[half];
         half_absorb_q[half] <= half_absorb[half];
         half_busy_q[half] <= half_busy[half];
       end
@@ -157,7 +177,8 @@ module qdec_reduce
   end
 
   // Merge the halves at the root (cycle 8)
-  assign west_first = (half_kind_q[0] != KIND_NONE) & ((half_kind_q[1] == KIND_NONE) | (half_tile_q[0] < half_tile_q[1]));
+  assign west_first = (half_class_q[0] > half_class_q[1])
+                    | ((half_class_q[0] == half_class_q[1]) & (half_tile_q[0] < half_tile_q[1]));
   assign root_kind = west_first ? half_kind_q[0] : half_kind_q[1];
   assign root_event = west_first ? half_event_q[0] : half_event_q[1];
   assign root_step = (half_step_q[0] < half_step_q[1]) ? half_step_q[0] : half_step_q[1];

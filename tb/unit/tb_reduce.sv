@@ -66,6 +66,17 @@ module tb_reduce;
   int                  checked = 0;
   int                  kind_percent = 30;
 
+  // Rank a record as the primal phase takes it
+  function automatic int rank_of(logic [1:0] kind, logic [NODE_W-1:0] node);
+    if (kind == KIND_CONFLICT || kind == KIND_LINK) begin
+      return 3;
+    end
+    if (kind == KIND_ZERO) begin
+      return node[NODE_W-1] ? 1 : 2;
+    end
+    return 0;
+  endfunction
+
   // Merge the tiles' records as the tree should
   function automatic logic [RECORD_W-1:0] merge();
     logic [GROWN_W-1:0] step;
@@ -93,14 +104,21 @@ module tb_reduce;
       absorb |= rd_absorb[tile];
       busy |= rd_busy[tile];
       data |= rd_data[tile];
-      if (!found && rd_kind[tile] != KIND_NONE) begin
-        found = 1'b1;
-        kind = rd_kind[tile];
-        node_a = rd_node_a[tile];
-        node_b = rd_node_b[tile];
-        vert_a = rd_vert_a[tile];
-        vert_b = rd_vert_b[tile];
-        edge_id = rd_edge[tile];
+    end
+
+    // Take a conflict or link first, then a zero on a defect node, then a
+    // zero on a blossom, each from the lowest tile
+    for (int rank = 3; rank >= 1; rank--) begin
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        if (!found && rank_of(rd_kind[tile], rd_node_a[tile]) == rank) begin
+          found = 1'b1;
+          kind = rd_kind[tile];
+          node_a = rd_node_a[tile];
+          node_b = rd_node_b[tile];
+          vert_a = rd_vert_a[tile];
+          vert_b = rd_vert_b[tile];
+          edge_id = rd_edge[tile];
+        end
       end
     end
     return {step, kind, absorb, busy, node_a, node_b, vert_a, vert_b, edge_id, data};
