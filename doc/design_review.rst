@@ -125,8 +125,12 @@ runs are those of the testbench chapter.
        tight, so find-link cannot recover them when the blossom is traced
        or expanded, and absorbed vertices lose the child they came from.
      - high
-     - Each blossom-cycle link is stored as an edge when the blossom
-       forms, and every vertex keeps its owning defect beside its node.
+     - Every vertex keeps its owning defect beside its node. Blossoms
+       keep their cycle order, and before tracing the controller shrinks
+       each blossom back to zero dual and restores its children, so the
+       links between them are tight again and find-link sees them. Stored
+       link edges were tried and dropped, because a link can run through a
+       zero-dual vertex that a third node absorbs later.
      - ``test=directed``, blossom that grows before it is traced
    * - S3
      - A vertex absorbed over a forward edge from the earlier round never
