@@ -11,7 +11,11 @@ Run    Commit   Level     Stage        WNS (ps)  TNS (ps)  Hold   Overflow   DRC
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 S01    c585ebb  tile      synthesis    -239      --        --     --         --      7,751
 P01    0a97c1b  tile      placement    -88       -8,584    --     --         --      5,387
+P02    8a1a787  tile      placement    +30.3     0         --     --         --      5,505
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
 the first placement of the 7 by 7 tile (record P01).
+P02 is the placement after the reduction was spread over two cycles
+(record P02). M01 is the reference model's check against an exact matching
+(record M01).
