@@ -12,8 +12,8 @@ KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 
-.PHONY: all kit synth floorplan global place equiv early early-tile early-top check-floorplan test function ci \
-  tools-check clean FORCE
+.PHONY: all kit synth floorplan global place cts route gds views signoff-tile equiv early early-tile early-top \
+  check-floorplan test function ci tools-check clean FORCE
 all: place
 
 # Refresh a stamp only when the hash of its prerequisites changes, so that
@@ -55,12 +55,18 @@ TILE_SDC := constraints/qdec_tile.func.sdc constraints/qdec_tile.shift.sdc const
 TILE_LIBS_SS := $(LIBS_SS) views/tile_monitor_slow.lib
 MONITOR_VIEWS := views/tile_monitor.lef views/tile_monitor_slow.lib views/tile_monitor_typical.lib views/tile_monitor_fast.lib
 export FLOW_LIBS_SS := $(TILE_LIBS_SS)
+export FLOW_LIBS_TT := $(call kit_corner,TT) views/tile_monitor_typical.lib
+export FLOW_LIBS_FF := $(call kit_corner,FF) views/tile_monitor_fast.lib
 export FLOW_LEFS := views/tile_monitor.lef
 
 synth: $(TILE)/synth/qdec_tile.v
 floorplan: $(TILE)/floorplan.odb
 global: $(TILE)/global.odb
 place: $(TILE)/place.odb $(TILE)/place.png
+cts: $(TILE)/cts.odb
+route: $(TILE)/route.odb $(TILE)/route.png
+gds: $(TILE)/qdec_tile.gds
+views: $(TILE)/qdec_tile.lef $(TILE)/qdec_tile_slow.lib $(TILE)/qdec_tile_typical.lib $(TILE)/qdec_tile_fast.lib
 
 # Take the tile's sources from its design description
 $(TILE_FILES): designs/qdec_tile.json
@@ -108,6 +114,66 @@ $(TILE)/place.png: $(TILE)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(TILE)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
 
+# Clock trees, then setup and hold repair on both corners
+STAGE_COMMON := flow/common/corners.tcl flow/common/stage_report.tcl constraints/qdec_tile.flow.sdc
+$(TILE)/cts.inputs: $(TILE)/place.odb flow/tile/cts.tcl flow/common/clock_nets.tcl flow/common/port_latency.tcl \
+    tools/pnr_hooks.tcl $(STAGE_COMMON) $(TILE_SDC) $(FLOW_LIBS_FF) FORCE
+	$(stamp)
+
+$(TILE)/cts.odb: $(TILE)/cts.inputs
+	@echo "tile: clock tree"
+	$(call pnr,flow/tile/cts.tcl,$(TILE)/cts.log,placement power_grid clocked timed)
+
+# Global and detailed routing, then repair on extracted wires
+$(TILE)/route.inputs: $(TILE)/cts.odb flow/tile/route.tcl tools/pnr_hooks.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(TILE)/route.odb: $(TILE)/route.inputs
+	@echo "tile: routing"
+	$(call pnr,flow/tile/route.tcl,$(TILE)/route.log,placement power_grid clocked timed routed route_violations antennas)
+
+# Fill, final checks, DEF and parasitics
+$(TILE)/final.inputs: $(TILE)/route.odb flow/tile/finish.tcl flow/common/port_latency.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef &: $(TILE)/final.inputs
+	@echo "tile: fill and final checks"
+	$(call pnr,flow/tile/finish.tcl,$(TILE)/finish.log,placement power_grid clocked timed routed route_violations)
+
+# Picture of the routed tile
+$(TILE)/route.png: $(TILE)/route.odb flow/common/picture.tcl
+	PICTURE_DEF=$(TILE)/route.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TILE)/route_picture.log 2>&1
+
+# Stream the final DEF with the kit's cell layouts. The monitor is a black
+# box without layout.
+TILE_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef views/tile_monitor.lef
+TILE_GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE)/qdec_tile.gds: $(TILE)/final.def flow/common/gds_merge.py
+	@echo "tile: GDS"
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$(TILE)/final.def -rd out=$@ \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TILE_GDS_LEFS)" -rd cells="$(TILE_GDS_CELLS)" \
+	  -rd black_boxes=tile_monitor > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; rm -f $@; exit 1; }
+
+# Views for the top, one corner to a session: the abstract with the slow
+# timing view, then the typical and fast ones
+VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef flow/tile/views.tcl constraints/qdec_tile.view.sdc \
+  constraints/qdec_tile.common.sdc tools/pnr_hooks.tcl
+
+$(TILE)/qdec_tile_slow.lib $(TILE)/qdec_tile.lef &: $(VIEW_INPUTS)
+	@echo "tile: abstract and slow view"
+	VIEW_CORNER=slow $(call pnr,flow/tile/views.tcl,$(TILE)/views_slow.log,timed)
+
+$(TILE)/qdec_tile_typical.lib $(TILE)/qdec_tile_fast.lib: $(TILE)/qdec_tile_%.lib: $(VIEW_INPUTS) $(FLOW_LIBS_TT)
+	@echo "tile: $* view"
+	VIEW_CORNER=$* $(call pnr,flow/tile/views.tcl,$(TILE)/views_$*.log,timed)
+
+# Whole sign-off of the tile
+signoff-tile: $(TILE)/qdec_tile.gds $(TILE)/final.def views
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --out $(BUILD)/signoff/qdec_tile
+
 # Equivalence of the stitched netlist with the RTL
 $(TILE)/equiv.inputs: $(TILE)/global.odb tools/equiv.sh FORCE
 	$(stamp)
@@ -122,6 +188,35 @@ TOP := $(BUILD)/top
 TOP_FILES ?= rtl/files.f
 TOP_SDC := $(wildcard constraints/qdec_top.*.sdc)
 
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds
+top-synth: $(TOP)/synth/qdec_top.v
+top-floorplan: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb $(TOP)/place.png
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb $(TOP)/route.png
+top-gds: $(TOP)/qdec_top.gds
+
+# The tile's abstract and timing views come from its own build. Give
+# TILE_VIEWS on the command line to place the top against views made from
+# an earlier stage of the tile.
+TILE_VIEWS ?= $(TILE)
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/qdec_tile,.lef _slow.lib _typical.lib _fast.lib)
+SRAM_LEFS := $(addprefix $(KIT)/lef/,fakeram_256x64.lef fakeram7_128x64.lef fakeram_256x128.lef)
+TOP_LIBS_SS := $(LIBS_SS) $(SRAM_LIBS_SS) $(TILE_VIEWS)/qdec_tile_slow.lib
+TOP_LIBS_TT := $(call kit_corner,TT) $(SRAM_LIBS_SS) $(TILE_VIEWS)/qdec_tile_typical.lib
+TOP_SRAM_LIBS_FF := $(addprefix $(TOP)/sram/,$(notdir $(SRAM_LIBS_SS:.lib=_fast.lib)))
+TOP_LIBS_FF := $(call kit_corner,FF) $(TOP_SRAM_LIBS_FF) $(TILE_VIEWS)/qdec_tile_fast.lib
+
+# The SRAM views are typical only, and a session loads a library once, so
+# the fast corner reads a copy under another library name
+$(TOP)/sram/%_fast.lib: $(KIT)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# Run a top layout stage with the top's views
+top_pnr = FLOW_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/qdec_tile.lef' FLOW_LIBS_SS='$(TOP_LIBS_SS)' \
+  FLOW_LIBS_TT='$(TOP_LIBS_TT)' FLOW_LIBS_FF='$(TOP_LIBS_FF)' $(call pnr,$(1),$(2),$(3))
+
 # Synthesis with the tiles as black boxes
 $(TOP)/synth.inputs: $(TOP_FILES) $(call rtl_of,$(TOP_FILES)) tools/synth.tcl $(TOP_SDC) $(LIBS_SS) FORCE
 	$(stamp)
@@ -130,6 +225,94 @@ $(TOP)/synth/qdec_top.v: $(TOP)/synth.inputs
 	mkdir -p $(@D)
 	@echo "top: synthesis"
 	$(call synth,qdec_top,$(TOP_FILES),constraints/qdec_top.func.sdc,$(@D),qdec_tile,$(LIBS_SS) $(SRAM_LIBS_SS))
+
+# Floorplan: die, rows, tiles, SRAMs, taps, pins and power grid
+TOP_GEOMETRY := flow/top/settings.tcl flow/top/geometry.tcl flow/common/kit.tcl tools/pnr_stage.tcl
+$(TOP)/floorplan.inputs: $(TOP)/synth/qdec_top.v $(TOP_GEOMETRY) tools/pnr_top_hooks.tcl flow/top/floorplan.tcl $(TOP_SDC) \
+    $(TILE_VIEW_FILES) $(TOP_LIBS_SS) FORCE
+	$(stamp)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	@echo "top: floorplan"
+	$(call top_pnr,flow/top/floorplan.tcl,$(TOP)/floorplan.log,)
+
+$(TOP)/macros.odb: $(TOP)/floorplan.odb flow/top/macros.tcl $(TOP_GEOMETRY)
+	@echo "top: tiles, SRAMs and taps"
+	$(call top_pnr,flow/top/macros.tcl,$(TOP)/macros.log,)
+
+$(TOP)/pins.odb: $(TOP)/macros.odb flow/top/pins.tcl $(TOP_GEOMETRY)
+	@echo "top: pins"
+	$(call top_pnr,flow/top/pins.tcl,$(TOP)/pins.log,)
+
+$(TOP)/pdn.odb: $(TOP)/pins.odb flow/top/pdn.tcl $(TOP_GEOMETRY)
+	@echo "top: power grid"
+	$(call top_pnr,flow/top/pdn.tcl,$(TOP)/pdn.log,power_grid)
+
+# Scan swap, global placement and scan stitching
+$(TOP)/global.inputs: $(TOP)/pdn.odb flow/top/global.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+    tools/pnr_top_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) FORCE
+	$(stamp)
+
+$(TOP)/global.odb: $(TOP)/global.inputs
+	@echo "top: global placement"
+	$(call top_pnr,flow/top/global.tcl,$(TOP)/global.log,timed)
+
+# Repair and detailed placement
+$(TOP)/place.inputs: $(TOP)/global.odb flow/top/place.tcl $(TOP_SDC) $(TOP_LIBS_SS) FORCE
+	$(stamp)
+
+$(TOP)/place.odb: $(TOP)/place.inputs
+	@echo "top: repair and detailed placement"
+	$(call top_pnr,flow/top/place.tcl,$(TOP)/place.log,placement power_grid clocked timed)
+	@cat $(TOP)/place_timing.rpt
+
+# Clock trees, then setup and hold repair on both corners
+TOP_STAGE_COMMON := flow/top/settings.tcl flow/common/corners.tcl flow/common/stage_report.tcl \
+  flow/top/clock_report.tcl tools/pnr_top_hooks.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF)
+$(TOP)/cts.inputs: $(TOP)/place.odb flow/top/cts.tcl $(TOP_STAGE_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/cts.odb: $(TOP)/cts.inputs
+	@echo "top: clock tree"
+	$(call top_pnr,flow/top/cts.tcl,$(TOP)/cts.log,placement power_grid clocked timed)
+	@cat $(TOP)/cts_timing.rpt
+
+# Global and detailed routing, then repair on extracted wires
+$(TOP)/route.inputs: $(TOP)/cts.odb flow/top/route.tcl $(TOP_STAGE_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/route.odb: $(TOP)/route.inputs
+	@echo "top: routing"
+	$(call top_pnr,flow/top/route.tcl,$(TOP)/route.log,placement power_grid clocked timed routed route_violations antennas)
+	@cat $(TOP)/route_timing.rpt
+
+# Fill, final checks, DEF and parasitics
+$(TOP)/final.inputs: $(TOP)/route.odb flow/top/finish.tcl $(TOP_STAGE_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/final.inputs
+	@echo "top: fill and final checks"
+	$(call top_pnr,flow/top/finish.tcl,$(TOP)/finish.log,placement power_grid clocked timed routed route_violations)
+	@cat $(TOP)/final_timing.rpt
+
+# Stream the final DEF with the tile's layout and the kit's cells. The
+# SRAMs are abstracts without layout.
+TOP_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEFS) $(TILE_VIEWS)/qdec_tile.lef
+TOP_GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(TILE_VIEWS)/qdec_tile.gds
+
+$(TOP)/qdec_top.gds: $(TOP)/final.def $(TILE_VIEWS)/qdec_tile.gds flow/common/gds_merge.py
+	@echo "top: GDS"
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final.def -rd out=$@ \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
+	  -rd black_boxes="fakeram_256x64 fakeram7_128x64 fakeram_256x128" > $(TOP)/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/gds.log; rm -f $@; exit 1; }
+
+# Pictures of the placed and routed top
+$(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
+	FLOW_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/qdec_tile.lef' PICTURE_DEF=$(TOP)/$*.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/picture_$*.log 2>&1
 
 # Checks
 

@@ -14,20 +14,35 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold scan_en at 0 in mode func and at 1 in mode shift, as the tester does.
-set_case_analysis $test_value [get_ports scan_en]
-# Hold test_mode with it, since the tester sets both together.
-set_case_analysis $test_value [get_ports test_mode]
+# Scan controls, held in each mode as the tester holds them
+if {$test_value ne "free"} {
+  # Hold scan_en at 0 in mode func and at 1 in mode shift, as the tester does.
+  set_case_analysis $test_value [get_ports scan_en]
+  # Hold test_mode with it, since the tester sets both together.
+  set_case_analysis $test_value [get_ports test_mode]
+}
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drivers
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# Loads. Link and reduction outputs carry about 100 um of wire, which the
+# wrap links between the rows and the reduction wires into the spine reach.
 set link_outputs [get_ports -filter "direction == output" {west_* east_*}]
-set_load -pin_load 3 $link_outputs
-set_load -pin_load 6 [get_ports {rd_* ring_out* scan_out*}]
+set_load -pin_load 20 $link_outputs
+set_load -pin_load 20 [get_ports rd_*]
+set_load -pin_load 6 [get_ports {ring_out* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
+
+# Scan controls left free take a whole core cycle
+if {$test_value eq "free"} {
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+}
 
 # Broadcast, reset and tile index from the spine repeater register
 set spine_inputs [get_ports {bc_* core_rst_n tile_id*}]

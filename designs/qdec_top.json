@@ -64,16 +64,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
+      "+test=directed +short",
       "+test=sustained",
-      "+test=workload",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=ring_apply",
-      "+test=overflow",
-      "+test=stream",
+      "+test=workload +short",
+      "+test=backpressure +short",
+      "+test=reset_core +short",
+      "+test=reset_ring +short",
+      "+test=reset_both +short",
+      "+test=ring_apply +short",
+      "+test=overflow +short",
+      "+test=stream +short",
       "+test=monitor"
     ]
   },

@@ -12,6 +12,9 @@ Run    Commit   Level     Stage        WNS (ps)  TNS (ps)  Hold   Overflow   DRC
 S01    c585ebb  tile      synthesis    -239      --        --     --         --      7,751
 P01    0a97c1b  tile      placement    -88       -8,584    --     --         --      5,387
 P02    8a1a787  tile      placement    +30.3     0         --     --         --      5,505
+R01    226f4dd  tile      routed       -7.7      -28       7.0    0          0       5,861
+R02    8a1a787  tile      sign-off     +34.9     0         4.4    0          0       5,935
+R03    8a1a787  tile      sign-off     +25.5     0         10.5   0          0       5,972
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -19,3 +22,7 @@ the first placement of the 7 by 7 tile (record P01).
 P02 is the placement after the reduction was spread over two cycles
 (record P02). M01 is the reference model's check against an exact matching
 (record M01).
+R01 is the first routed tile, on the placement of P01 (record R01). R02
+and R03 are the routed tile of P02's RTL and its whole sign-off runs
+(record R02). Their slack and hold are sign-off's, hold at the fast
+corner, and the DRC column counts markers beyond those of a stock block.

@@ -6,13 +6,14 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: scripts/run_bench.sh [-s verilator|simulator|both] [-j JOBS] [-e SEED] [TEST ...]
+usage: scripts/run_bench.sh [-s verilator|simulator|both] [-j JOBS] [-e SEED] [-l] [TEST ...]
 
-Builds tb/bench.f and runs each test (default: all) in Verilator and in the
-project's simulator, whose command line comes from BENCH_SIM. For the
+Builds tb/bench.f and runs each test (default: all) at full strength in
+Verilator and in the project's simulator, whose command line comes from
+BENCH_SIM. -l runs the sign-off list of designs/qdec_top.json instead. For the
 reset_both run, BENCH_SIM_RANDOM adds the options of a random start state.
 BENCH_LIST replaces the file list and BENCH_PLUSARGS adds plusargs to every
-run. Logs go to build/bench/logs.
+run. BENCH_OUT moves the build and the logs from build/bench.
 EOF
   exit 2
 }
@@ -22,26 +23,38 @@ simulators=both
 jobs=2
 seed=1
 period_ns=1
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 files=${BENCH_LIST:-tb/bench.f}
 plusargs=${BENCH_PLUSARGS:-}
+sign_off_list=0
 
-while getopts "s:j:e:h" option; do
+while getopts "s:j:e:lh" option; do
   case $option in
     s) simulators=$OPTARG ;;
     j) jobs=$OPTARG ;;
     e) seed=$OPTARG ;;
+    l) sign_off_list=1 ;;
     *) usage ;;
   esac
 done
 shift $((OPTIND - 1))
-tests=("$@")
-if [ ${#tests[@]} -eq 0 ]; then
-  tests=("${all_tests[@]}")
+
+# Each run is its plusargs, and is named after them as sign-off names it
+runs_plusargs=()
+if [ "$sign_off_list" -eq 1 ]; then
+  mapfile -t runs_plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/qdec_top.json"))["bench"]["plusargs"]))')
+else
+  tests=("$@")
+  if [ ${#tests[@]} -eq 0 ]; then
+    tests=("${all_tests[@]}")
+  fi
+  for test in "${tests[@]}"; do
+    runs_plusargs+=("+test=$test")
+  done
 fi
 case $simulators in
-  both) runs=(verilator simulator) ;;
-  verilator|simulator) runs=("$simulators") ;;
+  both) simulators=(verilator simulator) ;;
+  verilator|simulator) simulators=("$simulators") ;;
   *) usage ;;
 esac
 
@@ -51,8 +64,8 @@ failures=0
 
 # Record one result line
 record() {
-  results+=("$(printf '%-10s %-13s %-5s %8s  %s' "$1" "$2" "$3" "$4" "$5")")
-  printf '%-10s %-13s %-5s %8s  %s\n' "$1" "$2" "$3" "$4" "$5"
+  results+=("$(printf '%-10s %-30s %-5s %8s  %s' "$1" "$2" "$3" "$4" "$5")")
+  printf '%-10s %-30s %-5s %8s  %s\n' "$1" "$2" "$3" "$4" "$5"
   if [ "$3" != pass ]; then
     failures=$((failures + 1))
   fi
@@ -74,51 +87,58 @@ verdict() {
   fi
 }
 
+# Name a run after its plusargs: "+test=x +short" is test=x,short
+run_name() {
+  local name=${1//+/}
+  echo "${name// /,}"
+}
+
 run_test() {
-  local simulator=$1 test=$2 log status start seconds result
-  log=$out/logs/$simulator-$test.log
-  echo "running $simulator $test"
+  local simulator=$1 args=$2 name log status start seconds result
+  name=$(run_name "$args")
+  log=$out/logs/$simulator-$name.log
+  echo "running $simulator $name"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    "$out/verilator/qdec_tb" "+test=$test" "+seed=$seed" $plusargs "+period_ns=$period_ns" > "$log" 2>&1
+    "$out/verilator/qdec_tb" $args "+seed=$seed" $plusargs "+period_ns=$period_ns" > "$log" 2>&1
     status=$?
   else
     local extra=""
-    if [ "$test" = reset_both ]; then
+    if [[ " $args " == *" +test=reset_both "* ]]; then
       extra=${BENCH_SIM_RANDOM:-}
     fi
     # shellcheck disable=SC2086
-    $BENCH_SIM -f "$files" --top qdec_tb $extra "+test=$test" "+seed=$seed" $plusargs "+period_ns=$period_ns" \
+    $BENCH_SIM -f "$files" --top qdec_tb $extra $args "+seed=$seed" $plusargs "+period_ns=$period_ns" \
       > "$log" 2>&1
     status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=$(verdict "$log" "$status")
-  record "$simulator" "$test" "${result%%|*}" "$(printf '%.1f s' "$seconds")" "${result#*|}"
+  record "$simulator" "$name" "${result%%|*}" "$(printf '%.1f s' "$seconds")" "${result#*|}"
 }
 
-for simulator in "${runs[@]}"; do
+for simulator in "${simulators[@]}"; do
   if [ "$simulator" = verilator ]; then
     echo "building the bench in Verilator"
     start=$(date +%s)
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j "$jobs" --top qdec_tb \
         -f "$files" -Mdir "$out/verilator" -o qdec_tb > "$out/logs/verilator-build.log" 2>&1; then
       grep -m10 '%Error' "$out/logs/verilator-build.log"
-      for test in "${tests[@]}"; do
-        record verilator "$test" fail - "bench did not build, see $out/logs/verilator-build.log"
+      for args in "${runs_plusargs[@]}"; do
+        record verilator "$(run_name "$args")" fail - "bench did not build, see $out/logs/verilator-build.log"
       done
       continue
     fi
     echo "built in $(( $(date +%s) - start )) s"
   elif [ -z "${BENCH_SIM:-}" ]; then
-    for test in "${tests[@]}"; do
-      record simulator "$test" fail - "BENCH_SIM is not set"
+    for args in "${runs_plusargs[@]}"; do
+      record simulator "$(run_name "$args")" fail - "BENCH_SIM is not set"
     done
     continue
   fi
-  for test in "${tests[@]}"; do
-    run_test "$simulator" "$test"
+  for args in "${runs_plusargs[@]}"; do
+    run_test "$simulator" "$args"
   done
 done
 

@@ -115,6 +115,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan and are stitched into chains 0 to 4 after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only bypasses reset synchronizers, and the tile has none, since it receives both resets already synchronized; the port stays so that every tile and the top share one test interface"
+
 # Ring to core crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -8,7 +8,7 @@ patience = 4
 tile = "build/tile"
 
 [files]
-synth = "build/top/synth/synth.v"
+synth = "build/top/synth/qdec_top.v"
 def = "build/top/final.def"
 gds = "build/top/qdec_top.gds"
 

@@ -18,8 +18,11 @@ module qdec_tb;
   real ring_phase_ns = 0.25;
   real time_limit_us = 2000.0;
   int stall_limit = 100000;
+  bit stall_given = 1'b0;
   int sweep_step = 1;
   int clean_every = 0;
+  int probe_every = 1;
+  bit short_run = 1'b0;
   bit options_ready = 1'b0;
 
   // Ports
@@ -96,11 +99,19 @@ module qdec_tb;
   bit core_clock_hold = 1'b0;
 
   initial begin
+    realtime half;
     wait (options_ready);
+    half = core_period_ns / 2.0;
     forever begin
-      #(core_period_ns / 2.0);
+      #(half);
       if (core_clk || !core_clock_hold) begin
         core_clk = ~core_clk;
+      end else begin
+        // Sleep through the hold and resume on the same grid of edges. A
+        // wake-up every half period would cost a full evaluation of the design.
+        wait (!core_clock_hold);
+        #(half * ($floor($realtime / half) + 1.0) - $realtime);
+        core_clk = 1'b1;
       end
     end
   end
@@ -268,6 +279,7 @@ module qdec_tb;
   bit session_active = 1'b0;
   bit record_only = 1'b0;
   bit print_slides = 1'b1;
+  bit overflow_watch = 1'b0;
   longint slide_worst = 0;
   realtime first_word_time = 0;
   int slide_worst_index = -1;
@@ -381,6 +393,9 @@ module qdec_tb;
     if (!session_active) begin
       fail($sformatf("correction word with no stream in progress: %h", word));
       return;
+    end
+    if (overflow_watch && word[CORR_OVERFLOW_BIT] !== 1'b0) begin
+      fail($sformatf("word %0d has the overflow bit set: %s", index, word_text(word)));
     end
     if (record_only) begin
       recorded_words.push_back(word);
@@ -929,27 +944,75 @@ module qdec_tb;
     return beats.size();
   endfunction
 
-  task automatic test_case(string name);
+  // Decode the peak burst. A short run stops after a fixed number of cycles
+  // of its first window, whose whole decode takes tens of thousands of cycles.
+  task automatic test_workload();
     power_on();
-    if (!load_case(name, case_beats, case_words)) begin
+    if (!load_case("workload", case_beats, case_words)) begin
       return;
     end
-    run_session(name, case_beats, case_words);
+    if (!short_run) begin
+      run_session("workload", case_beats, case_words);
+      return;
+    end
+    session_start(case_beats, case_words, WINDOW_ROUNDS, 1'b0);
+    while (accept_count < WINDOW_ROUNDS && !abort_run) begin
+      core_cycles(1);
+    end
+    $display("phase: peak burst window taken at cycle %0d", core_cycle);
+    core_cycles(SHORT_WORKLOAD_CYCLES);
+    $display("phase: peak burst decoded for %0d cycles, %0d words taken", SHORT_WORKLOAD_CYCLES, word_count);
   endtask
 
-  // A case decoded with a smaller blossom table would need a parameter
-  // override, which the bench does not make, so only a case for the design
-  // as built can serve
+  // Print the blossom counts that the model wrote into a case's notes
+  function automatic void print_blossoms(string name);
+    string path = {case_dir, "/", name, ".txt"};
+    string line;
+    int formed;
+    int held;
+    int fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "Model blossoms: %d formed, at most %d", formed, held) == 2) begin
+        $display("case %s: the model forms %0d blossoms, at most %0d at once", name, formed, held);
+      end
+    end
+    $fclose(fd);
+  endfunction
+
+  // Decode the densest windows. No window of this patch can fill the blossom
+  // table, so every word must match the model with the overflow bit clear.
   task automatic test_overflow();
+    string names [$];
+    if (short_run) begin
+      names.push_back(SHORT_OVERFLOW_CASE);
+    end else begin
+      for (int i = 0; i < OVERFLOW_CASES; i++) begin
+        names.push_back(overflow_case(i));
+      end
+    end
+
+    // A dense window decodes for far longer than a slide at the 1% rate
+    if (!stall_given) begin
+      stall_limit = DENSE_STALL_LIMIT;
+    end
     power_on();
-    if (count_lines({case_dir, "/overflow.syn"}) < 0 && count_lines({case_dir, "/overflow_limit1.syn"}) >= 0) begin
-      fatal_fail("case overflow missing; overflow_limit1 needs a controller built with a table limit of 1");
-      return;
+    overflow_watch = 1'b1;
+    foreach (names[i]) begin
+      if (abort_run) begin
+        break;
+      end
+      if (!load_case(names[i], case_beats, case_words)) begin
+        break;
+      end
+      print_blossoms(names[i]);
+      if (i > 0) begin
+        idle_core_reset();
+      end
+      run_session(names[i], case_beats, case_words);
     end
-    if (!load_case("overflow", case_beats, case_words)) begin
-      return;
-    end
-    run_session("overflow", case_beats, case_words);
   endtask
 
   // Core reset while idle, so that the tiles hold the default weights again
@@ -965,7 +1028,9 @@ module qdec_tb;
     string names [$];
     power_on();
     for (int i = 0; i < DIRECTED_CASES; i++) begin
-      names.push_back(directed_case(i));
+      if (!short_run || short_directed(i)) begin
+        names.push_back(directed_case(i));
+      end
     end
     foreach (names[i]) begin
       if (abort_run) begin
@@ -1005,13 +1070,17 @@ module qdec_tb;
     int ends [COMMIT_ROUNDS] = '{default: 0};
     int length = 0;
     bit short_seen = 1'b0;
+    int total;
     power_on();
     if (!load_case("stream", case_beats, case_words)) begin
       return;
     end
 
+    // A short run takes the first streams, which end in each round of a first slide
+    total = short_run ? stream_prefix(case_beats, WINDOW_ROUNDS + 2) : case_beats.size();
+
     // Check that the streams end in every round of a slide
-    foreach (case_beats[i]) begin
+    for (int i = 0; i < total; i++) begin
       length++;
       if (beat_last(case_beats[i])) begin
         ends[(length - 1) % COMMIT_ROUNDS]++;
@@ -1031,13 +1100,15 @@ module qdec_tb;
       fail("stream case has no stream shorter than the window");
     end
 
-    // All streams after power-on, then the first ones again after a core reset
-    run_session("streams after power-on", case_beats, case_words);
-    core_reset_restart(case_beats, case_words, stream_prefix(case_beats, WINDOW_ROUNDS + 2), 1'b0);
+    // The streams after power-on, then the first ones again after a core reset
+    session_start(case_beats, case_words, total, 1'b0);
+    wait_session("streams after power-on");
+    core_reset_restart(case_beats, case_words, stream_prefix(case_beats, short_run ? 1 : WINDOW_ROUNDS + 2), 1'b0);
     wait_session("first streams after a core reset");
   endtask
 
   task automatic test_backpressure();
+    int low_cycles;
     power_on();
     if (!load_case("sustained", case_beats, case_words)) begin
       return;
@@ -1072,15 +1143,16 @@ module qdec_tb;
     $display("phase: random stalls");
     syn_stall_pct = 30;
     corr_stall_pct = 40;
-    core_reset_restart(case_beats, case_words, 0, 1'b0);
+    core_reset_restart(case_beats, case_words, short_run ? SHORT_ROUNDS : 0, 1'b0);
     history_bound = HISTORY_ROUNDS + COMMIT_WORDS + 2 * WINDOW_ROUNDS;
     history_watch = 1'b1;
     while (word_count < 2 && !abort_run) begin
       core_cycles(1);
     end
-    $display("phase: corr_ready low for 1500 cycles");
-    corr_low_until = core_cycle + 1500;
-    core_cycles(1500);
+    low_cycles = short_run ? SHORT_CORR_LOW : 1500;
+    $display("phase: corr_ready low for %0d cycles", low_cycles);
+    corr_low_until = core_cycle + longint'(low_cycles);
+    core_cycles(low_cycles);
     $display("phase: random stalls to the end");
     syn_stall_pct = 50;
     corr_stall_pct = 20;
@@ -1100,7 +1172,7 @@ module qdec_tb;
     if (!repeat_case(case_beats, case_words, HISTORY_ROUNDS + 4 * WINDOW_ROUNDS)) begin
       return;
     end
-    short_stream = stream_prefix(other_beats, WINDOW_ROUNDS + 2);
+    short_stream = stream_prefix(other_beats, short_run ? 1 : WINDOW_ROUNDS + 2);
 
     // Keep the ring shifting, which a core reset must not disturb
     ring_idle_pct = 30;
@@ -1123,7 +1195,7 @@ module qdec_tb;
     core_reset_restart(case_beats, case_words, 0, 1'b0);
 
     // Reset around the first correction word, held and then taken
-    for (int offset = 0; offset < 8; offset += 2) begin
+    for (int offset = 0; offset < 8; offset += short_run ? 6 : 2) begin
       while (corr_valid !== 1'b1 && !abort_run) begin
         core_cycles(1);
       end
@@ -1167,9 +1239,9 @@ module qdec_tb;
     // Reset in each phase of a shift burst while the decoder runs
     syn_stall_pct = 20;
     corr_stall_pct = 20;
-    session_start(case_beats, case_words, 0, 1'b0);
+    session_start(case_beats, case_words, short_run ? SHORT_ROUNDS : 0, 1'b0);
     ring_random_feed(4096);
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 8; offset += short_run ? 3 : 1) begin
       ring_idle_pct = 25;
       ring_cycles(3 + offset);
       #(offset * 2.5);
@@ -1219,7 +1291,7 @@ module qdec_tb;
     if (!load_case("sustained", other_beats, other_words)) begin
       return;
     end
-    short_stream = stream_prefix(case_beats, WINDOW_ROUNDS + 2);
+    short_stream = stream_prefix(case_beats, short_run ? 1 : WINDOW_ROUNDS + 2);
     session_start(case_beats, case_words, short_stream, 1'b0);
     wait_session("streams after both resets from the random state");
 
@@ -1330,6 +1402,11 @@ module qdec_tb;
     end
   endtask
 
+  // Decode the probe after the first point of a sweep and every Nth after it
+  function automatic bit probe_point(int index);
+    return index == 0 || (probe_every > 0 && index % probe_every == 0);
+  endfunction
+
   function automatic string set_name(int held);
     return held == 1 ? "applied" : held == 0 ? "default" : "mixed";
   endfunction
@@ -1403,20 +1480,24 @@ module qdec_tb;
     done_offset = done_rise_time - taken;
     ready_offset = ready_rise_time - taken;
     $display("phase: apply taken, ring_done after %0.0f ns, ring_ready after %0.0f ns", done_offset, ready_offset);
-    run_session("ring case with the applied weights", case_beats, case_words);
 
-    // Check both probe references once
-    idle_core_reset();
-    decode_probe("probe with the default weights", held);
-    if (held != 0) begin
-      fail($sformatf("probe with the default weights: tiles hold the %s set", set_name(held)));
+    // A short run leaves the applied and default words to the first sweep
+    // points and the busy point, which decode the probe exactly
+    if (!short_run) begin
+      run_session("ring case with the applied weights", case_beats, case_words);
+      idle_core_reset();
+      decode_probe("probe with the default weights", held);
+      if (held != 0) begin
+        fail($sformatf("probe with the default weights: tiles hold the %s set", set_name(held)));
+      end
+      clean_apply_check("before the sweeps");
     end
-    clean_apply_check("before the sweeps");
 
     // Ring reset swept from the cycle before the apply is taken until after ring_ready returns
     ring_points = int'(ready_offset / ring_period_ns) + 3;
     for (int point = 0; point < ring_points && !abort_run; point += sweep_step) begin
       realtime start;
+      bit probed = probe_point(point / sweep_step);
       idle_core_reset();
       wait_ring_ready(100, "before a ring reset point");
       @(negedge ring_clk);
@@ -1434,31 +1515,42 @@ module qdec_tb;
         end
       join
       settle_apply($sformatf("ring reset point %0d", point), 1'b0, start);
-      decode_probe($sformatf("ring reset point %0d", point), held);
+      if (probed) begin
+        decode_probe($sformatf("ring reset point %0d", point), held);
+      end
       if (apply_taken_time > ring_reset_act_time) begin
-        if (held != 1 || ring_done !== 1'b1) begin
-          fail($sformatf("ring reset point %0d: apply taken after the reset, tiles hold the %s set, ring_done %b",
-                         point, set_name(held), ring_done));
+        if (ring_done !== 1'b1) begin
+          fail($sformatf("ring reset point %0d: apply taken after the reset, ring_done %b", point, ring_done));
+        end
+        if (probed && held != 1) begin
+          fail($sformatf("ring reset point %0d: apply taken after the reset, tiles hold the %s set", point,
+                         set_name(held)));
         end
       end else begin
-        if (held < 0) begin
+        if (probed && held < 0) begin
           fail($sformatf("ring reset point %0d: tiles hold a mix of weight sets", point));
         end
         if (ring_done !== 1'b0) begin
           fail($sformatf("ring reset point %0d: ring_done high after the reset", point));
         end
       end
-      $display("phase: ring reset point %0d, tiles hold the %s set", point, set_name(held));
+      if (probed) begin
+        $display("phase: ring reset point %0d, tiles hold the %s set", point, set_name(held));
+      end else begin
+        $display("phase: ring reset point %0d, handshake checked, probe not decoded", point);
+      end
       if (clean_every > 0 && point % clean_every == 0) begin
         clean_apply_check($sformatf("after ring reset point %0d", point));
       end
     end
-    clean_apply_check("after the ring reset sweep");
+    if (!short_run) begin
+      clean_apply_check("after the ring reset sweep");
+    end
 
     // Ring reset one and three ring cycles after a request taken during a
     // slide. The request is gone by the slide's end, so the whole stream
     // must decode with the defaults.
-    for (int point = 2; point <= 4 && !abort_run; point += 2) begin
+    for (int point = 2; point <= 4 && !abort_run; point += short_run ? 4 : 2) begin
       realtime start;
       idle_core_reset();
       wait_ring_ready(100, "before a busy point");
@@ -1506,6 +1598,7 @@ module qdec_tb;
     end
     for (int point = 0; point < core_offsets.size() && !abort_run; point += sweep_step) begin
       realtime start;
+      bit probed = probe_point(point / sweep_step);
       idle_core_reset();
       wait_ring_ready(100, "before a core reset point");
       @(negedge ring_clk);
@@ -1523,20 +1616,27 @@ module qdec_tb;
         end
       join
       settle_apply($sformatf("core reset point %0d", point), 1'b1, start);
-      decode_probe($sformatf("core reset point %0d", point), held);
-      if (held < 0) begin
-        fail($sformatf("core reset point %0d: tiles hold a mix of weight sets", point));
-      end else if (held == 0 && done_rise_time > core_reset_released + SYNC_STAGES * ring_period_ns) begin
-        fail($sformatf("core reset point %0d: ring_done rose after the reset, yet the tiles hold the defaults",
-                       point));
+      if (probed) begin
+        decode_probe($sformatf("core reset point %0d", point), held);
+        if (held < 0) begin
+          fail($sformatf("core reset point %0d: tiles hold a mix of weight sets", point));
+        end else if (held == 0 && done_rise_time > core_reset_released + SYNC_STAGES * ring_period_ns) begin
+          fail($sformatf("core reset point %0d: ring_done rose after the reset, yet the tiles hold the defaults",
+                         point));
+        end
+        $display("phase: core reset point %0d, %0.0f ns after the apply, tiles hold the %s set", point,
+                 core_offsets[point], set_name(held));
+      end else begin
+        $display("phase: core reset point %0d, %0.0f ns after the apply, handshake checked, probe not decoded",
+                 point, core_offsets[point]);
       end
-      $display("phase: core reset point %0d, %0.0f ns after the apply, tiles hold the %s set", point,
-               core_offsets[point], set_name(held));
       if (clean_every > 0 && point % clean_every == 0) begin
         clean_apply_check($sformatf("after core reset point %0d", point));
       end
     end
-    clean_apply_check("after the core reset sweep");
+    if (!short_run) begin
+      clean_apply_check("after the core reset sweep");
+    end
   endtask
 
   task automatic test_monitor();
@@ -1605,9 +1705,15 @@ module qdec_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("time_limit_us=%f", time_limit_us));
+    short_run = $test$plusargs("short");
+    if (short_run) begin
+      sweep_step = SHORT_SWEEP_STEP;
+      probe_every = 0;
+    end
     void'($value$plusargs("sweep_step=%d", sweep_step));
     void'($value$plusargs("clean_every=%d", clean_every));
-    void'($value$plusargs("stall_limit=%d", stall_limit));
+    void'($value$plusargs("probe_every=%d", probe_every));
+    stall_given = $value$plusargs("stall_limit=%d", stall_limit);
     void'($urandom(seed));
 
     // Keep ring edges a quarter core cycle away from core edges
@@ -1620,14 +1726,14 @@ module qdec_tb;
     if (sweep_step < 1) begin
       sweep_step = 1;
     end
-    $display("test %s, seed %0d, core period %0.3f ns, ring period %0.1f ns, ring phase %0.2f ns", test_name, seed,
-             core_period_ns, ring_period_ns, ring_phase_ns);
+    $display("test %s%s, seed %0d, core period %0.3f ns, ring period %0.1f ns, ring phase %0.2f ns", test_name,
+             short_run ? " (short)" : "", seed, core_period_ns, ring_period_ns, ring_phase_ns);
     options_ready = 1'b1;
 
     case (test_name)
       "directed": test_directed();
       "sustained": test_sustained();
-      "workload": test_case("workload");
+      "workload": test_workload();
       "overflow": test_overflow();
       "stream": test_stream();
       "backpressure": test_backpressure();

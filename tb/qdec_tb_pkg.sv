@@ -57,6 +57,35 @@ package qdec_tb_pkg;
     endcase
   endfunction
 
+  // Directed cases of a short run
+  function automatic bit short_directed(int index);
+    case (directed_case(index))
+      "directed_line", "directed_absorb_chain": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Densest windows, decoded in this order
+  localparam int OVERFLOW_CASES = 3;
+  localparam string SHORT_OVERFLOW_CASE = "overflow_clusters";
+
+  function automatic string overflow_case(int index);
+    case (index)
+      0: return "overflow_clusters";
+      1: return "overflow_every_vertex";
+      default: return "overflow_most_blossoms";
+    endcase
+  endfunction
+
+  // Strength of a short run
+  localparam int SHORT_ROUNDS = 16;
+  localparam int SHORT_CORR_LOW = 500;
+  localparam int SHORT_WORKLOAD_CYCLES = 2000;
+  localparam int SHORT_SWEEP_STEP = 5;
+
+  // Watchdog of a dense window, whose decode takes up to a few hundred thousand cycles
+  localparam int DENSE_STALL_LIMIT = 1000000;
+
   function automatic bit beat_last(logic [SYN_W-1:0] beat);
     return beat[SYN_LAST_BIT];
   endfunction

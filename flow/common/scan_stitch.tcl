@@ -141,6 +141,12 @@ dict for {key flops} $elements {
 
 set lane_width [expr {$scan_lane_width * $dbu}]
 
+# Number the core chains from scan_first_chain. A level whose ports also
+# carry the chains of its blocks sets it above theirs.
+if {![info exists scan_first_chain]} {
+  set scan_first_chain 0
+}
+
 # Split the core clock's flops into strips from west to east, one chain each
 set units {}
 dict for {key flops} $elements {
@@ -152,7 +158,7 @@ set units [lsort -real -index 0 $units]
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
   set first [expr {$chain * [llength $units] / $scan_core_chains}]
   set last [expr {($chain + 1) * [llength $units] / $scan_core_chains - 1}]
-  stitch $chain [chain_order [lrange $units $first $last]]
+  stitch [expr {$scan_first_chain + $chain}] [chain_order [lrange $units $first $last]]
 }
 
 # One chain for the ring clock

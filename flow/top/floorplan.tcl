@@ -1,6 +1,7 @@
 # Top floorplan
 
 source flow/top/settings.tcl
+source tools/pnr_top_hooks.tcl
 source flow/common/kit.tcl
 read_verilog $build/synth/$design.v
 link_design $design

@@ -1,6 +1,7 @@
 # Top power grid
 
 source flow/top/settings.tcl
+source tools/pnr_top_hooks.tcl
 read_db $build/pins.odb
 source flow/top/geometry.tcl
 

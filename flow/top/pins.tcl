@@ -1,6 +1,7 @@
 # Top pin placement
 
 source flow/top/settings.tcl
+source tools/pnr_top_hooks.tcl
 read_db $build/macros.odb
 source flow/top/geometry.tcl
 

@@ -13,8 +13,10 @@ set table_offset 6.0
 set macro_grid 0.192
 
 # The flips SRAM has some 145 pins beyond the spine, which reach it on M3
-# between the SRAM and the row ends, with half of those tracks free.
-set sram_gap 12.0
+# between the SRAM and the row ends. With half of those tracks free they
+# need 10.5 um, and 10.8 um keeps the die on ten bump pitches with the
+# routed tile.
+set sram_gap 10.8
 
 # Rows and taps
 set halo_x 2.16
@@ -40,5 +42,36 @@ set m9_strap_width 1.6
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
+# Scan
+# The top's own chains follow the tiles' 40, with four on core_clk and the
+# last on ring_clk. The reset synchronizers keep plain flops, since
+# test_mode bypasses them in shift.
+set scan_first_chain 40
+set scan_core_chains 4
+set scan_ring_chain 44
+set scan_keep {u_core_reset_sync.* u_ring_reset_sync.*}
+set scan_lane_width 8.0
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+
+# Repair margins
+set setup_margin 10
+set hold_margin 6
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_setup_floor -50
+set route_time_limit 5400
+
 # Placement
 set place_density 0.60
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,28 @@
+# QDEC top, layout flow
+
+source [file join [file dirname [info script]] qdec_top.func.sdc]
+
+# Scan controls
+# Free scan_en, so that repair also sees the shift paths, whose hold
+# sign-off checks in mode shift. test_mode stays at 0, because the reset
+# bypass that it selects is timed in mode shift.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# scan_en itself changes only between shift cycles of 10 ns, so its own
+# paths to core_clk registers get ten cycles for setup and keep their hold
+# check. Those to ring_clk registers already have a whole ring cycle.
+set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path 9 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# Reserved syndrome bits
+# syn_data[63:49] drive nothing. Once the tree is built their delay counts
+# from a register's clock pin, and the router then takes them for untimed
+# path ends, so they keep a delay on the clock alone.
+set reserved {}
+for {set bit 49} {$bit < 64} {incr bit} {
+    lappend reserved "syn_data\[$bit\]"
+}
+set_input_delay -clock core_clk -max 450 [get_ports $reserved]
+set_input_delay -clock core_clk -min 0 [get_ports $reserved]

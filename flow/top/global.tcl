@@ -1,0 +1,29 @@
+# Top global placement and scan chains
+
+source flow/top/settings.tcl
+source tools/pnr_top_hooks.tcl
+read_db $build/pdn.odb
+skip_noise_cures
+source flow/common/kit.tcl
+
+# Swap the top's own flops for scan flops. The swap makes each flop anew,
+# so it comes before the constraints that name the synchronizers.
+source flow/common/scan_swap.tcl
+global_connect
+
+read_sdc constraints/qdec_top.func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place by wire length first, to learn where the flops sit
+global_placement -density $place_density
+
+source flow/common/scan_stitch.tcl
+
+# Place again from there, driven by timing, with the chains in
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Tie the scan inverters and buffers and the placer's new cells to the supplies
+global_connect
+
+write_db $build/global.odb
+write_verilog $build/global.v
