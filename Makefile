@@ -7,6 +7,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Own checks on the layouts and netlists
+include $(wildcard mk/*.mk)
+
 BUILD := build
 KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= /usr/bin/python3
@@ -296,7 +299,8 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/final.inputs
 	@cat $(TOP)/final_timing.rpt
 
 # Stream the final DEF with the tile's layout and the kit's cells. The
-# SRAMs are abstracts without layout.
+# SRAMs are abstracts without layout, and the monitor inside each tile is a
+# black box.
 TOP_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEFS) $(TILE_VIEWS)/qdec_tile.lef
 TOP_GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
@@ -306,7 +310,7 @@ $(TOP)/qdec_top.gds: $(TOP)/final.def $(TILE_VIEWS)/qdec_tile.gds flow/common/gd
 	@echo "top: GDS"
 	klayout -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final.def -rd out=$@ \
 	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
-	  -rd black_boxes="fakeram_256x64 fakeram7_128x64 fakeram_256x128" > $(TOP)/gds.log 2>&1 \
+	  -rd black_boxes="fakeram_256x64 fakeram7_128x64 fakeram_256x128 tile_monitor" > $(TOP)/gds.log 2>&1 \
 	  || { tail -20 $(TOP)/gds.log; rm -f $@; exit 1; }
 
 # Pictures of the placed and routed top

@@ -83,7 +83,8 @@
     "fakeram_256x64",
     "fakeram7_128x64",
     "fakeram_256x128",
-    "tile_monitor"
+    "tile_monitor",
+    "qdec_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -6,6 +6,7 @@ patience = 4
 
 [vars]
 tile = "build/tile"
+tile_report = "build/signoff/qdec_tile/report.json"
 
 [files]
 synth = "build/top/synth/qdec_top.v"
@@ -94,6 +95,7 @@ name = "qdec_tile"
 lef = "$tile/qdec_tile.lef"
 gds = "$tile/qdec_tile.gds"
 lib = { slow = "$tile/qdec_tile_slow.lib", typical = "$tile/qdec_tile_typical.lib", fast = "$tile/qdec_tile_fast.lib" }
+report = "$tile_report"
 
 # The monitor inside each tile
 [[macro]]

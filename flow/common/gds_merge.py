@@ -1,7 +1,4 @@
 # Layout stream of a routed block
-#
-# Run as: klayout -zz -r flow/common/gds_merge.py -rd def_file=FILE -rd out=FILE
-#   -rd tech=LYT -rd lefs="A.lef B.lef" -rd cells="A.gds B.gds" [-rd black_boxes="NAME ..."]
 
 import os
 import sys
@@ -34,8 +31,9 @@ if empty:
     print(f"gds_merge: cells without layout: {' '.join(sorted(empty)[:10])}")
     sys.exit(1)
 
-# Copy the pin shapes of the top cell onto the drawn metal, so that a wire
-# of the level above that ends on a pin overlaps drawn metal
+# Copy the pin shapes of the top cell onto the drawn metal. A wire of the
+# level above that ends on a pin then overlaps drawn metal, which the DRC
+# deck reads, and not the pin datatype alone.
 pins = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)

@@ -7,7 +7,7 @@ source flow/common/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/qdec_top.flow.sdc
 
-# Fill every gap in the spine rows, decaps first
+# Fill every gap in the spine rows
 filler_placement $fill_cells
 global_connect
 check_placement

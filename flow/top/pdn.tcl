@@ -54,8 +54,14 @@ define_pdn_grid -name tiles -macro -cells qdec_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Reach the SRAMs' M4 supply pins from M5
+# Each SRAM draws its 4 mW through its M4 rails, and the spine's M5 straps
+# cross them only every 5.4 um, which left 5 to 8 mV of drop between the
+# spine and each SRAM. Straps over the SRAMs at a fifth of that pitch join
+# every rail to the spine's M6 straps close to where the current leaves.
 define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width $m5_strap_width -pitch $sram_strap_pitch -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -37,6 +37,7 @@ set bump_strap_pitch 10.0
 set m7_strap_width 0.544
 set m8_strap_width 1.6
 set m9_strap_width 1.6
+set sram_strap_pitch 1.08
 
 # The default via arrays break the kit's via spacing on these layers.
 set m6_m7_cut_pitch 0.078
@@ -73,5 +74,11 @@ set route_time_limit 5400
 set place_density 0.60
 
 # Fill
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps come first, in both flavours, so that each gap can match the
+# implant of its neighbours.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
