@@ -1,0 +1,141 @@
+Layout checks outside sign-off
+==============================
+
+Two checks of the project's own cover what the sign-off command does not
+measure on the layouts: flat timing across the hierarchy, and the
+specification's targets for threshold voltage, floorplan, channels, clock
+skew and cell count. Both read the final layouts of the tile and the top
+as they stand in the build folder and never rebuild them, so you must
+first build both levels through their final stage, for example with
+``make views top-gds``. Results go to ``build/checks``.
+
+=============================== ==============================================
+Command                         What it does
+=============================== ==============================================
+``make flat-timing``            times the top flat, in each mode and corner
+``make check-targets``          checks the layout targets, using flat timing
+                                for skew and insertion delay
+``make -k checks-layout``       both of the above, the second even when the
+                                first fails
+``make checks-layout-selftest`` runs each check on a bad input, where it must
+                                fail
+=============================== ==============================================
+
+Each check exits non-zero on any miss and on any input that is missing or
+cannot be read. Run them with ``THREADS`` set to the cores you can spare,
+because each timing session uses that many.
+
+Flat timing
+-----------
+
+The top's routed netlist is linked with the tile's routed netlist in place
+of the tile's timing view, so every path across a tile boundary is timed
+through the real cells on both sides. The top's parasitics are read first,
+then the tile's parasitics once for each of the eight instances
+(``u_tile0`` to ``u_tile7``). Clocks are propagated through both levels.
+
+One session is run for each of the four combinations of mode (``func``,
+``shift``) and corner. A session loads one corner only, because several
+corners in one session mix the latencies of generated clocks.
+
+======== ======================================================================
+Corner   Libraries
+======== ======================================================================
+slow     ASAP7 SS cells (LVT and SLVT), the SRAMs' typical views, monitor slow
+fast     ASAP7 FF cells (LVT and SLVT), the SRAMs' typical views, monitor fast
+======== ======================================================================
+
+The constraints are the top's own for the mode. On top of them the session
+sets the 5% on-chip variation on cell and net delays and the clock
+uncertainty of the sign-off limits (30 ps setup, 8 ps hold), and the
+limits of both levels must agree on it. The tile's bounds on the copy of
+the ring stages into the working weights are restated for the tile
+instances, because the top's constraints do not reach inside a tile.
+
+Note that the top's port budgets count from the mean clock arrival at the
+registers. In a flat session that mean also takes in the tiles'
+registers, whose clocks arrive earlier than those of the spine, so the
+port paths are timed against an earlier reference than at the top alone.
+
+Fill, decap and tap cells have no timing view. They are removed from a
+copy of each netlist before it is read, and any other cell without a
+library cell stops the session.
+
+A session fails the check when any of the following holds:
+
+* setup or hold slack is negative
+* a cell is left unlinked, or a parasitics file is missing or unreadable
+* fewer than 99% of the drivers carry parasitics (the share is printed),
+  or one level has more drivers without them than 1% of its cells
+* the timer lists an unconstrained endpoint
+* the session stops before it writes its figures
+
+The summary in ``build/checks/flat/summary.txt`` gives, for each mode and
+corner, the setup and hold WNS and TNS, the annotated share, the worst
+slack along the spine (between the top's own registers) and across a tile
+boundary, and the worst path across a boundary. Each session's folder holds its figures (``summary.txt``), the
+worst paths through each tile port group and along the spine
+(``paths.rpt``), clock skew and latency (``skew.rpt``), and the drivers
+without parasitics.
+
+Layout targets
+--------------
+
+``make check-targets`` reads the final DEF of both levels, the tile's
+synthesized netlist and abstract, and the figures of the flat timing run.
+Fill, decap and tap cells are left out of every cell count.
+
+===================================== =========================================
+Target                                Measure and limit
+===================================== =========================================
+SLVT share                            SLVT cells over all cells, at most 35%,
+                                      for the tile, the top's own cells and
+                                      both levels together
+Tile utilization                      synthesized cell area over the core
+                                      beside the 12 um keep-out, 54% within
+                                      one point
+Tile aspect ratio                     core width over height from the rows,
+                                      1.2 within 0.02
+Channels                              between neighbouring tiles of a row,
+                                      and between each tile row and the
+                                      spine's rows, at most 10 um
+Spine to tile port registers          the widest gap in clock arrival between
+                                      a tile's ``bc_*`` and ``rd_*``
+                                      registers and the spine registers that
+                                      they talk to, under 20 ps at the slow
+                                      corner
+===================================== =========================================
+
+The tolerances on utilization and aspect ratio are those of the floorplan
+check. Clock arrival is taken midway between the early and late arrival,
+so on-chip variation does not count as skew.
+
+The check also reports these figures, for which the documents set no
+limit:
+
+* the insertion delay inside each tile, from its clock pin to its
+  registers, and at the spine registers from the ``core_clk`` port
+* the register skew inside each tile and among the spine registers
+* the total placed cells of eight tiles and the top, against the planned
+  214,000
+
+Self-test
+---------
+
+``make checks-layout-selftest`` runs each check on a copy of its input
+that must fail, and passes only if the check fails there for the expected
+reason.
+
+================================ ==============================================
+Bad input                        Expected failure
+================================ ==============================================
+functional constraints with a    flat timing fails on setup slack
+200 ps core clock
+shift mode at the fast corner    the session stops, and flat timing fails
+with the tile's parasitics       because it has no figures
+missing
+top DEF with ``u_tile1`` moved   the channel from ``u_tile0`` to ``u_tile1``
+5 um east                        is 13 um
+tile DEF with every cell         the tile's SLVT share is 100%
+swapped to SLVT
+================================ ==============================================

@@ -1,0 +1,108 @@
+# Layout checks outside sign-off
+
+# The root Makefile sets these after its includes, to the same values
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+
+CHECKS := $(BUILD)/checks
+CHECK_TILE := $(BUILD)/tile
+CHECK_TOP := $(BUILD)/top
+FLAT := $(CHECKS)/flat
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SRAMS := fakeram_256x64 fakeram7_128x64 fakeram_256x128
+FLAT_LIMITS := signoff/qdec_top.limits.toml signoff/qdec_tile.limits.toml
+
+.PHONY: flat-timing check-targets checks-layout checks-layout-selftest
+checks-layout: flat-timing check-targets
+
+# Libraries of one corner: the kit's cells of both flavours, the SRAMs'
+# typical views and the monitor's view
+flat_libs = $(call kit_corner,$(if $(filter slow,$(1)),SS,FF)) \
+  $(addprefix $(KIT)/lib/NLDM/,$(addsuffix .lib,$(FLAT_SRAMS))) views/tile_monitor_$(1).lib
+
+# The checks read the layouts as they stand and never rebuild them, so the
+# layout files are no prerequisites here and every call runs the checks again.
+
+# Netlists without fill, and the limits as timer settings
+$(FLAT)/inputs/limits.tcl: $(FLAT_LIMITS) scripts/flat_timing.py FORCE
+	@echo "flat timing: inputs"
+	$(MAKE) --no-print-directory kit
+	$(PYTHON) scripts/flat_timing.py prepare --out $(@D) \
+	  --top-netlist $(CHECK_TOP)/final.v --tile-netlist $(CHECK_TILE)/final.v \
+	  $(addprefix --limits ,$(FLAT_LIMITS)) \
+	  $(addprefix --lib ,$(call flat_libs,slow) $(call flat_libs,fast))
+
+# One session per mode and corner. A failed session is not fatal here,
+# because the summary reports it along with the others and fails then.
+FLAT_SESSION_INPUTS := $(FLAT)/inputs/limits.tcl flow/common/flat_timing.tcl FORCE
+$(addprefix $(FLAT)/,$(addsuffix /session.log,$(FLAT_SESSIONS))): $(FLAT)/%/session.log: $(FLAT_SESSION_INPUTS)
+	@echo "flat timing: $*"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	-FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(@D) \
+	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst _, ,$*)))' \
+	  FLAT_TOP_NETLIST=$(FLAT)/inputs/top.v FLAT_TILE_NETLIST=$(FLAT)/inputs/tile.v \
+	  FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$*))) FLAT_LIMITS=$(FLAT)/inputs/limits.tcl \
+	  $(call pnr,flow/common/flat_timing.tcl,$@.run,)
+	mv $@.run $@
+
+FLAT_TILE_SPEF ?= $(CHECK_TILE)/final.spef
+FLAT_SDC_func ?= constraints/qdec_top.func.sdc
+FLAT_SDC_shift ?= constraints/qdec_top.shift.sdc
+
+flat-timing: $(addprefix $(FLAT)/,$(addsuffix /session.log,$(FLAT_SESSIONS)))
+	$(PYTHON) scripts/flat_timing.py summary --out $(FLAT)/summary.txt \
+	  --top-netlist $(FLAT)/inputs/top.v --tile-netlist $(FLAT)/inputs/tile.v \
+	  $(addprefix --run $(FLAT)/,$(FLAT_SESSIONS))
+
+# Targets from the specification, with the skew taken from the flat run
+CHECK_TARGET_ARGS = --tile-def $(CHECK_TILE)/final.def --top-def $(CHECK_TOP)/final.def \
+  --tile-synth $(CHECK_TILE)/synth/qdec_tile.v --tile-lef $(CHECK_TILE)/qdec_tile.lef \
+  --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --lef views/tile_monitor.lef --record $(CHECK_TILE)/floorplan.json
+
+check-targets: $(FLAT)/func_slow/session.log $(FLAT)/func_fast/session.log
+	$(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) \
+	  --flat $(FLAT)/func_slow/summary.txt --flat $(FLAT)/func_fast/summary.txt --out $(CHECKS)/targets.txt
+
+# Each check on a bad input, where it must fail
+SELFTEST := $(CHECKS)/selftest
+checks-layout-selftest: $(FLAT)/inputs/limits.tcl
+	@echo "selftest: flat timing with a core clock of 200 ps"
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)/flat
+	sed 's/-period 1000 /-period 200 /' constraints/qdec_top.func.sdc > $(SELFTEST)/short_period.sdc
+	grep -q -- '-period 200 ' $(SELFTEST)/short_period.sdc
+	$(MAKE) --no-print-directory FLAT=$(SELFTEST)/flat FLAT_SDC_func=$(SELFTEST)/short_period.sdc \
+	  $(SELFTEST)/flat/inputs/limits.tcl $(SELFTEST)/flat/func_slow/session.log
+	if $(PYTHON) scripts/flat_timing.py summary --out $(SELFTEST)/flat/summary.txt \
+	    --top-netlist $(FLAT)/inputs/top.v --tile-netlist $(FLAT)/inputs/tile.v --run $(SELFTEST)/flat/func_slow \
+	    > $(SELFTEST)/flat.log; then \
+	  echo "selftest: FAIL, flat timing passed a 200 ps core clock"; exit 1; fi
+	grep -q 'FAIL  func_slow: setup WNS' $(SELFTEST)/flat/summary.txt
+	@echo "selftest: flat timing failed on setup, as it must"
+	@echo "selftest: flat timing without the tile's parasitics"
+	$(MAKE) --no-print-directory FLAT=$(SELFTEST)/flat FLAT_TILE_SPEF=$(SELFTEST)/missing.spef \
+	  $(SELFTEST)/flat/inputs/limits.tcl $(SELFTEST)/flat/shift_fast/session.log
+	if $(PYTHON) scripts/flat_timing.py summary --out $(SELFTEST)/flat/summary_spef.txt \
+	    --top-netlist $(FLAT)/inputs/top.v --tile-netlist $(FLAT)/inputs/tile.v --run $(SELFTEST)/flat/shift_fast \
+	    > $(SELFTEST)/flat_spef.log; then \
+	  echo "selftest: FAIL, flat timing passed without the tile's parasitics"; exit 1; fi
+	grep -q 'FAIL  shift_fast: no summary' $(SELFTEST)/flat/summary_spef.txt
+	@echo "selftest: flat timing failed on the missing parasitics, as it must"
+	@echo "selftest: targets with u_tile1 moved 5 um east"
+	awk '$$2 == "u_tile1" && $$3 == "qdec_tile" { $$7 += 5000 } { print }' $(CHECK_TOP)/final.def > $(SELFTEST)/moved_tile.def
+	if $(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) --top-def $(SELFTEST)/moved_tile.def \
+	    --out $(SELFTEST)/moved_tile.txt > $(SELFTEST)/moved_tile.log; then \
+	  echo "selftest: FAIL, the target check passed a 13 um channel"; exit 1; fi
+	grep -q 'FAIL  channel u_tile0 to u_tile1' $(SELFTEST)/moved_tile.txt
+	@echo "selftest: the target check failed on the channel, as it must"
+	@echo "selftest: targets with every tile cell on SLVT"
+	sed -E 's/(_ASAP7_75t)_L /\1_SL /' $(CHECK_TILE)/final.def > $(SELFTEST)/slvt_tile.def
+	if $(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) --tile-def $(SELFTEST)/slvt_tile.def \
+	    --out $(SELFTEST)/slvt_tile.txt > $(SELFTEST)/slvt_tile.log; then \
+	  echo "selftest: FAIL, the target check passed an all-SLVT tile"; exit 1; fi
+	grep -q 'FAIL  SLVT share of the tile' $(SELFTEST)/slvt_tile.txt
+	@echo "selftest: the target check failed on the SLVT share, as it must"
+	@echo "selftest: PASS"

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Layout targets outside sign-off"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+SLVT_SHARE_LIMIT = 0.35
+UTILIZATION_TARGET = 0.54
+UTILIZATION_TOLERANCE = 0.01
+ASPECT_TARGET = 1.2
+ASPECT_TOLERANCE = 0.02
+CHANNEL_LIMIT_UM = 10.0
+PORT_SKEW_LIMIT_PS = 20.0
+PLANNED_CELLS = 214000
+TILES = 8
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)$")
+STANDARD = re.compile(r"^\w+_ASAP7_75t_(L|SL|R)$")
+MACROS = re.compile(r"^(qdec_tile|tile_monitor|fakeram\w*)$")
+COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?\s+\+\s+(PLACED|FIXED|FIRM|COVER)\s+"
+                       r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)(?:\s+\+\s+HALO[\s\d-]+)?\s*;$")
+ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)\s*;$")
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failures = 0
+
+    def note(self, text):
+        self.lines.append(f"      {text}")
+        print(f"check_targets: {text}")
+
+    def expect(self, condition, text):
+        self.lines.append(("ok    " if condition else "FAIL  ") + text)
+        print(("ok    " if condition else "FAIL  ") + text)
+        if not condition:
+            self.failures += 1
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, report):
+    """Placed components and rows of a DEF; every component line must parse"""
+    design = {"components": [], "rows": [], "dbu": None, "unparsed": []}
+    section = False
+    for line in Path(path).read_text().splitlines():
+        text = line.strip()
+        units = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;$", text)
+        if units:
+            design["dbu"] = int(units.group(1))
+        row = ROW.match(text)
+        if row:
+            x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+            design["rows"].append((x, y, x + count_x * max(step_x, 1), y))
+        elif text.startswith("ROW "):
+            design["unparsed"].append(text)
+        if text.startswith("COMPONENTS "):
+            section = True
+            continue
+        if text == "END COMPONENTS":
+            section = False
+            continue
+        if section:
+            match = COMPONENT.match(text)
+            if match:
+                name, master, _, x, y, orient = match.groups()
+                design["components"].append((name, master, int(x), int(y), orient))
+            else:
+                design["unparsed"].append(text)
+    report.expect(design["dbu"] is not None and design["components"] and not design["unparsed"],
+                  f"{path}: {len(design['components'])} components and {len(design['rows'])} rows read, "
+                  f"{len(design['unparsed'])} lines unparsed "
+                  f"{design['unparsed'][:2]}")
+    return design
+
+
+def classify(design, report, path):
+    counts = {"logic": 0, "slvt": 0, "physical": 0, "macros": {}}
+    unknown = set()
+    for _, master, *_ in design["components"]:
+        if PHYSICAL.match(master):
+            counts["physical"] += 1
+        elif STANDARD.match(master):
+            counts["logic"] += 1
+            if master.endswith("_SL"):
+                counts["slvt"] += 1
+        elif MACROS.match(master):
+            counts["macros"][master] = counts["macros"].get(master, 0) + 1
+        else:
+            unknown.add(master)
+    report.expect(not unknown, f"{path}: every master known, {sorted(unknown)[:4]} not")
+    return counts
+
+
+def row_box(rows):
+    ys = sorted({row[1] for row in rows})
+    height = min(upper - lower for lower, upper in zip(ys, ys[1:])) if len(ys) > 1 else 0
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[3] for row in rows) + height), height
+
+
+def read_figures(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        name, _, value = line.partition(" ")
+        figures[name] = value
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--tile-synth", required=True)
+    parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--record", required=True)
+    parser.add_argument("--flat", action="append", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    report = Report()
+
+    inputs = [args.tile_def, args.top_def, args.tile_synth, args.tile_lef, args.record] + args.lef + args.flat
+    missing = [path for path in inputs if not Path(path).exists()]
+    report.expect(not missing, f"inputs present, {missing} missing")
+    if missing:
+        return finish(report, args.out)
+
+    sizes = read_sizes(args.lef + [args.tile_lef])
+    tile = read_def(args.tile_def, report)
+    top = read_def(args.top_def, report)
+    tile_counts = classify(tile, report, args.tile_def)
+    top_counts = classify(top, report, args.top_def)
+    tiles = [component for component in top["components"] if component[1] == "qdec_tile"]
+    report.expect(len(tiles) == TILES, f"{len(tiles)} tile instances at the top")
+
+    # SLVT share of the logic cells, fill, decap and taps aside
+    print("check_targets: SLVT share")
+    for level, counts in (("tile", tile_counts), ("top's own cells", top_counts)):
+        share = counts["slvt"] / counts["logic"] if counts["logic"] else 1.0
+        report.expect(share <= SLVT_SHARE_LIMIT,
+                      f"SLVT share of the {level} {share:.1%} ({counts['slvt']} of {counts['logic']}, "
+                      f"at most {SLVT_SHARE_LIMIT:.0%})")
+    slvt = len(tiles) * tile_counts["slvt"] + top_counts["slvt"]
+    logic = len(tiles) * tile_counts["logic"] + top_counts["logic"]
+    report.expect(slvt <= SLVT_SHARE_LIMIT * logic,
+                  f"SLVT share of both levels {slvt / logic:.1%} ({slvt} of {logic}, at most {SLVT_SHARE_LIMIT:.0%})")
+
+    # Total placed cells against the plan, which states no tolerance
+    report.note(f"placed cells {logic} ({len(tiles)} x {tile_counts['logic']} in tiles, {top_counts['logic']} at the "
+                f"top), {logic / PLANNED_CELLS:.2f} times the planned {PLANNED_CELLS}; the documents give no tolerance")
+
+    # Tile utilization and aspect ratio
+    print("check_targets: tile floorplan")
+    dbu = tile["dbu"]
+    (core_lx, core_ly, core_ux, core_uy), _ = row_box(tile["rows"])
+    width = (core_ux - core_lx) / dbu
+    height = (core_uy - core_ly) / dbu
+    aspect = width / height
+    report.expect(abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE,
+                  f"tile core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT_TARGET} "
+                  f"within {ASPECT_TOLERANCE})")
+    synthesized = {}
+    for line in Path(args.tile_synth).read_text().splitlines():
+        match = re.match(r"^\s+([A-Za-z]\w*)\s+(\S+)\s*\(", line)
+        if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+            synthesized[match.group(1)] = synthesized.get(match.group(1), 0) + 1
+    unsized = sorted(master for master in synthesized if master not in sizes)
+    report.expect(not unsized, f"synthesized tile netlist: {sum(synthesized.values())} cells, {unsized[:4]} without size")
+    monitor_area = sizes["tile_monitor"][0] * sizes["tile_monitor"][1]
+    cell_area = sum(count * sizes[master][0] * sizes[master][1] for master, count in synthesized.items()
+                    if master in sizes and master != "tile_monitor")
+    utilization = cell_area / (width * height - monitor_area)
+    report.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                  f"tile utilization {utilization:.1%} ({cell_area:.1f} um2 synthesized over the core beside the "
+                  f"{monitor_area:.0f} um2 keep-out, target {UTILIZATION_TARGET:.0%} within "
+                  f"{UTILIZATION_TOLERANCE:.0%})")
+    record = json.loads(Path(args.record).read_text())
+    report.note(f"the floorplan stage recorded {record['cell_area_um2']:.1f} um2 of synthesized cells")
+
+    # Channels between the tiles of a row, and between the rows and the spine
+    print("check_targets: channels")
+    dbu = top["dbu"]
+    tile_width, tile_height = sizes["qdec_tile"]
+    boxes = {}
+    for name, _, x, y, orient in tiles:
+        turned = orient in ("E", "W", "FE", "FW")
+        w, h = (tile_height, tile_width) if turned else (tile_width, tile_height)
+        boxes[name] = (x / dbu, y / dbu, x / dbu + w, y / dbu + h)
+    rows = {}
+    for name, box in boxes.items():
+        rows.setdefault(round(box[1], 3), []).append(name)
+    report.expect(len(rows) == 2 and all(len(names) == TILES // 2 for names in rows.values()),
+                  f"tiles in {len(rows)} rows of {sorted(len(names) for names in rows.values())}")
+    for names in rows.values():
+        names.sort(key=lambda name: boxes[name][0])
+        for west, east in zip(names, names[1:]):
+            gap = boxes[east][0] - boxes[west][2]
+            report.expect(0 <= gap <= CHANNEL_LIMIT_UM,
+                          f"channel {west} to {east} {gap:.3f} um (at most {CHANNEL_LIMIT_UM:g})")
+    if len(rows) == 2:
+        lower, upper = (rows[key] for key in sorted(rows))
+        lower_top = max(boxes[name][3] for name in lower)
+        upper_bottom = min(boxes[name][1] for name in upper)
+        spine_rows = [row for row in top["rows"] if lower_top * dbu <= row[1] < upper_bottom * dbu]
+        report.expect(bool(spine_rows), f"{len(spine_rows)} row segments in the spine")
+        if spine_rows:
+            (_, spine_bottom, _, spine_top), _ = row_box(spine_rows)
+            report.expect((spine_bottom / dbu - lower_top) <= CHANNEL_LIMIT_UM,
+                          f"channel lower row to spine {spine_bottom / dbu - lower_top:.3f} um "
+                          f"(at most {CHANNEL_LIMIT_UM:g})")
+            report.expect((upper_bottom - spine_top / dbu) <= CHANNEL_LIMIT_UM,
+                          f"channel spine to upper row {upper_bottom - spine_top / dbu:.3f} um "
+                          f"(at most {CHANNEL_LIMIT_UM:g})")
+
+    # Clock skew and insertion from the flat timing runs
+    print("check_targets: clocks")
+    for path in args.flat:
+        figures = read_figures(path)
+        corner = figures.get("corner", "?")
+        report.expect(figures.get("finished") == "1", f"{path}: flat timing figures complete")
+        skews = {name[len("port_skew_"):]: float(value) for name, value in figures.items()
+                 if name.startswith("port_skew_")}
+        report.expect(len(skews) == TILES, f"{corner}: port register skew of {len(skews)} tiles")
+        for name, skew in sorted(skews.items()):
+            text = f"{corner}: {name} port registers and spine registers differ by {skew:.1f} ps"
+            if corner == "slow":
+                report.expect(skew < PORT_SKEW_LIMIT_PS, f"{text} (under {PORT_SKEW_LIMIT_PS:g})")
+            else:
+                report.note(f"{text}, the limit is set at the slow corner")
+        for name, value in sorted(figures.items()):
+            if name.startswith("port_offset_"):
+                report.note(f"{corner}: {name[len('port_offset_'):]} mean clock arrival at the port registers "
+                            f"less that at the spine registers {value} ps")
+            if name.startswith("tile_insertion_") or name == "top_insertion":
+                low, mean, high = value.split()
+                report.note(f"{corner}: {name.replace('_insertion', '')} insertion delay {low} to {high} ps, "
+                            f"mean {mean}; the documents set no target")
+            if name.startswith("tile_skew_") or name == "top_skew":
+                report.note(f"{corner}: {name.replace('_skew', '')} register skew {value} ps; the documents set no target")
+
+    return finish(report, args.out)
+
+
+def finish(report, out):
+    report.lines.append(f"check_targets: {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failed)")
+    Path(out).parent.mkdir(parents=True, exist_ok=True)
+    Path(out).write_text("\n".join(report.lines) + "\n")
+    print(report.lines[-1])
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
