@@ -15,6 +15,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 
+.PHONY: signoff signoff-top own-checks
 .PHONY: all kit synth floorplan global place cts route gds views signoff-tile equiv early early-tile early-top \
   check-floorplan test function ci tools-check clean FORCE
 all: place
@@ -139,7 +140,7 @@ $(TILE)/route.odb: $(TILE)/route.inputs
 $(TILE)/final.inputs: $(TILE)/route.odb flow/tile/finish.tcl flow/common/port_latency.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef &: $(TILE)/final.inputs
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef $(TILE)/final.v &: $(TILE)/final.inputs
 	@echo "tile: fill and final checks"
 	$(call pnr,flow/tile/finish.tcl,$(TILE)/finish.log,placement power_grid clocked timed routed route_violations)
 
@@ -293,7 +294,7 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 $(TOP)/final.inputs: $(TOP)/route.odb flow/top/finish.tcl $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/final.inputs
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/final.inputs
 	@echo "top: fill and final checks"
 	$(call top_pnr,flow/top/finish.tcl,$(TOP)/finish.log,placement power_grid clocked timed routed route_violations)
 	@cat $(TOP)/final_timing.rpt
@@ -312,6 +313,10 @@ $(TOP)/qdec_top.gds: $(TOP)/final.def $(TILE_VIEWS)/qdec_tile.gds flow/common/gd
 	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
 	  -rd black_boxes="fakeram_256x64 fakeram7_128x64 fakeram_256x128 tile_monitor" > $(TOP)/gds.log 2>&1 \
 	  || { tail -20 $(TOP)/gds.log; rm -f $@; exit 1; }
+
+# Whole sign-off of the top, after the tile's
+signoff-top: $(TOP)/qdec_top.gds $(TOP)/final.def
+	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --out $(BUILD)/signoff/qdec_top
 
 # Pictures of the placed and routed top
 $(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
@@ -343,12 +348,29 @@ test:
 	tb/unit/run_tile_tests.sh || status=1; \
 	exit $$status
 
-# Design and bench of both levels, then mutants once the bench passes
+# Design, bench and coverage of both levels, then mutants once the bench
+# passes
 function:
-	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/qdec_tile.function
-	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/qdec_top.function
-	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_tile.mutants
-	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_top.mutants
+	status=0; \
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/qdec_tile.function || status=1; \
+	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/qdec_top.function || status=1; \
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_tile.mutants || status=1; \
+	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_top.mutants || status=1; \
+	exit $$status
+
+# Both levels from a clean checkout to GDS, their sign-off runs and the
+# project's own checks. Every step runs, and any failure fails the target.
+OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets checks-selftest checks-layout-selftest
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI
 ci:

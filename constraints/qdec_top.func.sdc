@@ -70,14 +70,13 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Resets
 # Both resets are asynchronous to every clock and reach only the first stage
-# of their synchronizer while test_mode is low. Bound them to one core period
-# and drop the hold check, which has no meaning for an asynchronous edge. The
-# zero input delay only lets the timer see their paths as clocked, and the
-# bound replaces the setup check.
+# of their synchronizer while test_mode is low. Bound them to one core period.
+# The zero input delay lets the timer see their paths as clocked, and the
+# bound replaces the setup check. The hold check stays, because mode shift
+# times the same paths as inputs and the layout repairs hold in this mode.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Crossings between core_clk and ring_clk
 # apply_req, apply_ack and ring_frozen each enter a three-stage synchronizer,

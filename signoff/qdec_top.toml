@@ -110,6 +110,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flip-flops become scan flip-flops and are stitched into chains 40 to 44 after placement"
 
+# Reserved beat bits
+[[allow]]
+what = "unread_input"
+names = ["syn_data[49]", "syn_data[50]", "syn_data[51]", "syn_data[52]", "syn_data[53]", "syn_data[54]", "syn_data[55]", "syn_data[56]", "syn_data[57]", "syn_data[58]", "syn_data[59]", "syn_data[60]", "syn_data[61]", "syn_data[62]", "syn_data[63]"]
+reason = "bits 63 to 49 of the syndrome beat are reserved and ignored, as the interface specification gives them"
+
 # Resets
 [[crossing]]
 scheme = "reset"
