@@ -10,6 +10,7 @@ module qdec_edge
 
   // working weight
   input  logic                weight_clk,
+  input  logic                weight_loaded,
   input  logic [RING_W-2:0]   ring_weight,
 
   // endpoints
@@ -74,6 +75,7 @@ module qdec_edge
 
   logic [RING_W-2:0]   weight_half;
   logic [RING_W-2:0]   weight_half_next;
+  logic [RING_W-2:0]   weight_working;
   logic [9:0]          reach;
   logic [9:0]          slack;
   logic                tight;
@@ -98,19 +100,20 @@ module qdec_edge
     if (weight_half_next == '0) begin
       weight_half_next = HALF_DEFAULT;
     end
-    if (!rst_n) begin
-      weight_half_next = HALF_DEFAULT;
-    end
   end
 
   always_ff @(posedge weight_clk) begin
     weight_half <= weight_half_next;
   end
 
+  // The copy has no reset, so its gate opens only on a qualified apply. Until
+  // the first copy after a core reset the edge uses the default weight.
+  assign weight_working = weight_loaded ? weight_half : HALF_DEFAULT;
+
   // The far end of a forward edge arrives late on the east link, so take
   // the near end off the weight first and leave one adder and one compare
   // for the far end.
-  assign reach = {2'b00, weight_half, 1'b0} - {2'b00, u_grown};
+  assign reach = {2'b00, weight_working, 1'b0} - {2'b00, u_grown};
   assign slack = FORWARD ? difference(reach, {2'b00, v_grown}) : reach - {2'b00, v_grown};
   assign tight = reach == {2'b00, v_grown};
   assign slack_negative = slack[9];

@@ -203,6 +203,7 @@ module qdec_tile
   logic                                  frozen;
   logic                                  weight_enable;
   logic [WEIGHT_GROUPS-1:0]              weight_clk;
+  logic [WEIGHT_GROUPS-1:0]              weight_loaded;
   logic [NUM_EDGES:0][RING_W-1:0]        ring_stage;
   logic [NUM_EDGES-1:0][RING_W-1:0]      ring_weight;
   logic                                  ring_shift_enable;
@@ -428,8 +429,10 @@ module qdec_tile
   );
 
   // A copy is taken only while the ring is frozen, so the ring stages it
-  // reads are static. Reset opens the gates to load the default weight.
-  assign weight_enable = (apply_weights && frozen) || !core_reset_n;
+  // reads are static. A core reset clears the loaded flags instead of
+  // writing the copies, which keeps the gate enable qualified by the
+  // synchronized flag alone.
+  assign weight_enable = apply_weights && frozen;
 
   for (genvar g = 0; g < WEIGHT_GROUPS; g++) begin : g_weight_gate
     qdec_clock_gate u_weight_gate (
@@ -438,6 +441,15 @@ module qdec_tile
       .scan_en(scan_en),
       .gated_clk(weight_clk[g])
     );
+
+    // mark the group loaded
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        weight_loaded[g] <= 1'b0;
+      end else if (weight_enable) begin
+        weight_loaded[g] <= 1'b1;
+      end
+    end
   end
 
   // decode flip toggles in two halves
@@ -505,6 +517,7 @@ module qdec_tile
       .clk(core_clk),
       .rst_n(core_reset_n),
       .weight_clk(weight_clk[e/WEIGHT_GROUP]),
+      .weight_loaded(weight_loaded[e/WEIGHT_GROUP]),
       .ring_weight(ring_weight[e][RING_W-1:1]),
       .exists(exists),
       .u_grown(grown_saturated[U]),

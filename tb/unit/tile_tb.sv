@@ -653,6 +653,20 @@ module tile_tb;
     command(OP_CLEAR, '0, '0, '0, '0, r);
     check_value(r[0].step, 12'd20, "other edges take the ring value");
 
+    $display("core reset restores the default weights");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    settle();
+    load_defects(0, vertex_bit(b));
+    load_defects(1, '0);
+    command(OP_CLEAR, '0, '0, '0, '0, r);
+    check_value(r[0].step, 12'd2, "weight 2 after a core reset, ring still frozen");
+    misc(MISC_APPLY_WEIGHTS, '0);
+    command(OP_CLEAR, '0, '0, '0, '0, r);
+    check_value(r[0].step, 12'd8, "apply after a core reset takes the ring again");
+
     $display("step minimum over every edge");
     for (int p = 0; p < STAGES; p++) begin
       stages[p] = 8'd254;
