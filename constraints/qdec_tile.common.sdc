@@ -89,11 +89,11 @@ set working_weights [get_pins *u_edge.weight_half*/D]
 
 # Bound ring_frozen into the first stage of u_frozen_sync. The bound counts
 # from the ring clock edge, so it is the ring budget plus one core period
-# inside the tile.
-set_max_delay -ignore_clock_latency -from [get_ports ring_frozen] -to $frozen_sample \
-  [expr {$ring_budget + $core_period}]
+# inside the tile. It names only the stage, because the port keeps its ring
+# clock input delay and so stays a ring clock signal.
+set_max_delay -ignore_clock_latency -to $frozen_sample [expr {$ring_budget + $core_period}]
 # Leave its hold unchecked, because the two clocks have no phase relation.
-set_false_path -hold -from [get_ports ring_frozen] -to $frozen_sample
+set_false_path -hold -to $frozen_sample
 
 # Bound the copy of the ring stages into the working weights to one core
 # period. The copy happens only while u_frozen_sync reads the ring frozen,

@@ -8,8 +8,24 @@ read_sdc constraints/qdec_tile.flow.sdc
 
 # Buffer every signal port, so that no port meets logic directly and the
 # port's load and wire stay off the logic behind it
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
+
+# Keep the port buffers through repair
+# Setup repair on the routed tile once took the buffer off east_token_in[6]
+# to speed its path, and sign-off fails a port that meets logic directly.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] port buffers kept"
 
 # Estimate clock wires on M5, where the trunks are routed, instead of the
 # kit's fitted value, which is close to M2 and overstates the tree's delay.

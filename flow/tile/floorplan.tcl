@@ -28,10 +28,13 @@ set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set site [$tap_master getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
-puts [format "Floorplan: cells %.1f um2, core %.2f x %.2f um, %d rows of %d sites" \
-  $cell_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+puts [format "Floorplan: cells %.1f um2 would take a core of %.2f x %.2f um at %.0f%%" \
+  $cell_area $core_width $core_height [expr {100 * $utilization}]]
+set rows $core_rows
+set sites $core_sites
+set used [expr {$cell_area / ($sites * $site_width * $rows * $row_height - $monitor_width * $monitor_height)}]
+puts [format "Floorplan: core %.2f x %.2f um, %d rows of %d sites, cells %.1f%% beside the keep-out" \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites [expr {100 * $used}]]
 
 # Record the sizing for the floorplan check
 set record [open $build/floorplan.json w]

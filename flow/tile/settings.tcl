@@ -6,6 +6,10 @@ set build build/tile
 # Floorplan
 set utilization 0.54
 set aspect 1.2
+# The core is fixed at the outline that 54% gave the tile of R03, so that
+# the turned tiles' pins keep their access at the top as the netlist moves.
+set core_rows 317
+set core_sites 1899
 set core_margin 1.08
 set monitor_instance u_monitor
 set monitor_orientation R0
