@@ -137,6 +137,29 @@ module qdec_tb;
     ring_reset_seen <= {ring_reset_seen[2:0], ring_rst_n};
   end
 
+  // Wait for the power-on reset to reach the logic
+  // From an unknown start the design runs freely until its synchronized
+  // resets arrive, so its ports and its own assertions mean nothing before
+  // then. Transfers count once the interface closes the ports, and the
+  // design's assertions start a few cycles later, when the tiles' resets
+  // have arrived too.
+  localparam int TILE_RESET_CYCLES = 4;
+  bit core_reset_reached = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_seen[2]) begin
+      core_reset_reached <= 1'b1;
+    end
+  end
+
+  initial begin
+    $assertoff(0, dut);
+    wait (core_reset_reached);
+    wait (!ring_reset_seen[2]);
+    repeat (TILE_RESET_CYCLES) @(posedge core_clk);
+    $asserton(0, dut);
+  end
+
   bit core_checks_on = 1'b0;
   bit ring_checks_on = 1'b0;
 
@@ -407,7 +430,7 @@ module qdec_tb;
     end
 
     // Close the slide whose last word this is
-    if (slide_next < slide_last.size() && slide_last[slide_next] == index) begin
+    if (!record_only && slide_next < slide_last.size() && slide_last[slide_next] == index) begin
       int trigger = slide_trigger[slide_next];
       int first = slide_first[slide_next];
       longint start;
@@ -440,12 +463,12 @@ module qdec_tb;
     core_reset_near = !core_rst_n || core_reset_seen != '1;
 
     // Take the transfers of this edge
-    if (syn_valid === 1'b1 && syn_ready === 1'b1) begin
+    if (core_reset_reached && syn_valid === 1'b1 && syn_ready === 1'b1) begin
       accept_count++;
       beat_cycle.push_back(core_cycle);
       last_progress = core_cycle;
     end
-    if (corr_valid === 1'b1 && corr_ready === 1'b1) begin
+    if (core_reset_reached && corr_valid === 1'b1 && corr_ready === 1'b1) begin
       take_word(corr_data);
     end
 
@@ -1026,11 +1049,17 @@ module qdec_tb;
   // Decode each directed case from a core reset, with its own weights where it has them
   task automatic test_directed();
     string names [$];
+    string only_case;
     power_on();
     for (int i = 0; i < DIRECTED_CASES; i++) begin
       if (!short_run || short_directed(i)) begin
         names.push_back(directed_case(i));
       end
+    end
+
+    // decode one named case instead
+    if ($value$plusargs("case=%s", only_case)) begin
+      names = '{only_case};
     end
     foreach (names[i]) begin
       if (abort_run) begin
@@ -1315,6 +1344,7 @@ module qdec_tb;
     $display("phase: random traffic before any reset");
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    core_reset_reached = 1'b1;
     for (int i = 0; i < 400; i++) begin
       logic [SYN_W-1:0] beat = {$urandom, $urandom};
       beat[SYN_LAST_BIT] = ($urandom_range(15) == 0);

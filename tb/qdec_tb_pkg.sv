@@ -35,7 +35,7 @@ package qdec_tb_pkg;
   endfunction
 
   // Directed cases of the model, decoded in this order
-  localparam int DIRECTED_CASES = 15;
+  localparam int DIRECTED_CASES = 22;
 
   function automatic string directed_case(int index);
     case (index)
@@ -53,14 +53,24 @@ package qdec_tb_pkg;
       11: return "directed_absorb_east";
       12: return "directed_blossom";
       13: return "directed_zero";
-      default: return "directed_expand";
+      14: return "directed_expand";
+      15: return "bench_limits";
+      16: return "bench_placed";
+      17: return "bench_groups";
+      18: return "bench_random_542";
+      19: return "bench_random_592";
+      20: return "bench_random_1224";
+      default: return "bench_random_1649";
     endcase
   endfunction
 
-  // Directed cases of a short run
+  // Directed cases of a short run. The bench cases give single step limits,
+  // matches in chosen tiles and dense random windows on random weights.
   function automatic bit short_directed(int index);
     case (directed_case(index))
       "directed_line", "directed_absorb_chain": return 1'b1;
+      "bench_limits", "bench_placed", "bench_groups": return 1'b1;
+      "bench_random_542", "bench_random_592", "bench_random_1224", "bench_random_1649": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
