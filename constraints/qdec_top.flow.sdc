@@ -3,12 +3,13 @@
 source [file join [file dirname [info script]] qdec_top.func.sdc]
 
 # Scan controls
-# Free scan_en, so that repair also sees the shift paths, whose hold
-# sign-off checks in mode shift. test_mode stays at 0, because the reset
-# bypass that it selects is timed in mode shift.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core -max 0 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Free scan_en and test_mode, so that repair also sees the shift paths,
+# whose hold sign-off checks in mode shift. With test_mode held at 0 the
+# reset bypasses that it selects were never repaired, and ring_rst_n into
+# u_ring_ctrl.tile_rst_n missed hold at FF by 2 ps in mode shift.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # scan_en itself changes only between shift cycles of 10 ns, so its own
 # paths to core_clk registers get ten cycles for setup and keep their hold

@@ -27,7 +27,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+  -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $strap_pitch -offset $m6_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}

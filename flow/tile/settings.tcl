@@ -23,6 +23,9 @@ set pin_guard 1.0
 
 # Power grid
 set strap_pitch 5.4
+# M5 straps at half the M6 pitch shorten the M2 rails between stacked vias.
+# At 5.4 um the clock buffers' rails dropped 0.40% against the tile's 0.3%.
+set m5_strap_pitch 2.7
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m6_strap_width 0.288
