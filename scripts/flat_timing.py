@@ -22,6 +22,15 @@ def library_cells(paths):
     return cells
 
 
+def port_loads(netlist, name):
+    """Count the cell pins that a top input bit drives, or -1 for no such input"""
+    text = Path(netlist).read_text()
+    base = name.split("[")[0]
+    if not re.search(r"^\s*input\s+(\[[^]]*\]\s*)?" + re.escape(base) + r"\s*;", text, re.M):
+        return -1
+    return len(re.findall(r"\.\w+\(\s*" + re.escape(name) + r"\s*\)", text))
+
+
 def strip_netlist(source, target):
     """Copy a netlist without its physical-only cells, and count both kinds"""
     kept = []
@@ -170,7 +179,15 @@ def summary(args):
             found = re.search(r"There (?:is|are) (\d+) unconstrained endpoints?", text)
             if found:
                 listed = [line.strip() for line in text.splitlines()[1:] if line.strip()]
-                failures.append(f"{name}: {found.group(1)} unconstrained endpoints, {', '.join(listed[:4])}")
+                if len(listed) != int(found.group(1)):
+                    failures.append(f"{name}: {found.group(1)} unconstrained endpoints, {len(listed)} listed")
+                # Accept only top inputs that drive nothing in the top netlist
+                loaded = [endpoint for endpoint in listed if port_loads(args.top_netlist, endpoint) != 0]
+                if loaded:
+                    failures.append(f"{name}: {len(loaded)} unconstrained endpoints, {', '.join(loaded[:4])}")
+                if len(listed) > len(loaded):
+                    print(f"flat_timing:   {len(listed) - len(loaded)} unconstrained endpoints are top inputs "
+                          f"that drive nothing: {', '.join(sorted(set(listed) - set(loaded))[:4])} ...")
             elif text.strip():
                 failures.append(f"{name}: unparsed line in the unconstrained endpoint report: {text.splitlines()[0]}")
 
