@@ -8,24 +8,27 @@ read_sdc constraints/qdec_tile.flow.sdc
 
 # Buffer every signal port, so that no port meets logic directly and the
 # port's load and wire stay off the logic behind it
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] 1
-}
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
-# Keep the port buffers through repair
-# Setup repair on the routed tile once took the buffer off east_token_in[6]
-# to speed its path, and sign-off fails a port that meets logic directly.
-set port_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend port_buffers [$inst getName]
+# Hold every port to its one buffer
+# Repair may not add loads to a port's net or take its buffer away. Setup
+# repair on the routed tile once left east_token_in[6] driving four cells,
+# whose buffer had come from placement repair, and sign-off fails a port
+# that meets logic directly. The clock ports stay free for the trees, and
+# the supplies for global connection.
+set port_nets {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in {core_clk ring_clk VDD VSS}} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne ""} {
+    lappend port_nets $net
   }
 }
-set_dont_touch [get_cells $port_buffers]
-puts "cts: [llength $port_buffers] port buffers kept"
+set_dont_touch $port_nets
+puts "cts: [llength $port_nets] port nets held"
 
 # Estimate clock wires on M5, where the trunks are routed, instead of the
 # kit's fitted value, which is close to M2 and overstates the tree's delay.
