@@ -253,7 +253,7 @@ def main():
 
     # Loads of a net, looking through the buffers and inverters that repair put in
     def behind_buffers(net):
-        return [load for current in reached_through(net, ("BUF", "HB", "INV")) for load in loads.get(current, [])]
+        return [load for current in reached_through(net, ("BUF", "HB", "INV", "CKINV")) for load in loads.get(current, [])]
 
     chained = set()
     port_pattern = re.compile(r"scan_in\\?\[(\d+)\\?\]$")
@@ -273,7 +273,7 @@ def main():
             chained.add(following[0])
             net = pin_net.get((following[0], "QN"))
         out_net = design["pins"][port_out]["net"]
-        ends = out_net in reached_through(net, ("BUF", "HB", "INV"))
+        ends = out_net in reached_through(net, ("BUF", "HB", "INV", "CKINV"))
         clocks = {clock_of(flop) for flop in flops}
         expected = "ring_clk" if chain == int(settings["scan_ring_chain"]) else "core_clk"
         last = flops[-1] if flops else ""
