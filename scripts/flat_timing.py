@@ -178,7 +178,18 @@ def summary(args):
         else:
             found = re.search(r"There (?:is|are) (\d+) unconstrained endpoints?", text)
             if found:
-                listed = [line.strip() for line in text.splitlines()[1:] if line.strip()]
+                # Each endpoint stands alone on a line. The timer restates the count as an
+                # error line at the end, which must agree with the first line.
+                listed = []
+                for line in text.splitlines()[1:]:
+                    line = line.strip()
+                    restated = re.match(r"\[ERROR STA-9764\] check_setup: (\d+) unconstrained endpoint", line)
+                    if restated and restated.group(1) == found.group(1):
+                        continue
+                    if re.fullmatch(r"\S+", line):
+                        listed.append(line)
+                    elif line:
+                        failures.append(f"{name}: unparsed line in the unconstrained endpoint report: {line}")
                 if len(listed) != int(found.group(1)):
                     failures.append(f"{name}: {found.group(1)} unconstrained endpoints, {len(listed)} listed")
                 # Accept only top inputs that drive nothing in the top netlist
