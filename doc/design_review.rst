@@ -87,7 +87,8 @@ runs are those of the testbench chapter.
      - medium
      - The ring budgets hold in mode ``func``. Mode ``shift`` has budgets
        of its own in the constraints chapter.
-     - shift-mode timing of the first routed database
+     - sign-off's slack check in mode ``shift`` at every corner, on the
+       routed tile and top (run records R05 and T02)
    * - R10
      - The registers named in the plan put a 9 by 9 tile near 33,000
        cells, over the 25,000 estimate.
@@ -102,7 +103,8 @@ runs are those of the testbench chapter.
      - medium
      - The shares are 2.1% for the top and 0.3% for the tile. The die is
        aligned to the bump array and the supplies are fed under each pad.
-     - IR drop at both levels on the first routed databases
+     - sign-off's IR drop check at both levels, with the top fed at the
+       bump points (run records R04, R05 and T01, T02)
    * - R12
      - Updating each tree blossom's dual in a single-port SRAM takes two
        accesses per iteration, 14 cycles for seven blossoms.
