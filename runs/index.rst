@@ -15,6 +15,14 @@ P02    8a1a787  tile      placement    +30.3     0         --     --         -- 
 R01    226f4dd  tile      routed       -7.7      -28       7.0    0          0       5,861
 R02    8a1a787  tile      sign-off     +34.9     0         4.4    0          0       5,935
 R03    8a1a787  tile      sign-off     +25.5     0         10.5   0          0       5,972
+T01    6a6a1bf  top       routed       +52.2     0         7.0    0          0       79,284
+T01    6a6a1bf  top       sign-off     +59.5     0         -43.7  0          --      79,284
+R04    e0c577d  tile      routed       +15.8     0         10.8   0          0       6,028
+R04    9a7273e  tile      sign-off     +16.6     0         9.4    0          0       --
+R05    4bd2cef  tile      sign-off     +28.1     0         9.3    0          0       5,913
+T02    4bd2cef  top       placement    +101.0    0         --     --         --      79,006
+T02    4bd2cef  top       routed       +1.3      0         9.5    0          0       79,293
+T02    4bd2cef  top       sign-off     +69.9     0         9.2    0          0       79,293
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -26,3 +34,12 @@ R01 is the first routed tile, on the placement of P01 (record R01). R02
 and R03 are the routed tile of P02's RTL and its whole sign-off runs
 (record R02). Their slack and hold are sign-off's, hold at the fast
 corner, and the DRC column counts markers beyond those of a stock block.
+
+T01 is the first routed top and its partial sign-off, whose hold miss was
+in mode shift (record T01). R04 is the series of tile rebuilds to a clean
+layout, R05 the tile's whole sign-off (SIGNOFF PASS), and T02 the top on
+that tile with its whole sign-off and the project's own checks (records
+R04, R05 and T02). Top areas are the design area of the spine with the
+tiles' and SRAMs' footprints, as the router reports it; the tile's
+sign-off area is its cell area. T02's routed setup figure is the router's
+and includes the reset bypasses, which mode func does not time.
