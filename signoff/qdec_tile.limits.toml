@@ -27,3 +27,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9188                        # the outline at 54%: die 104.706 x 87.75 um (core 102.55 x 85.59 um) of the frozen RTL

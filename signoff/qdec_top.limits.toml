@@ -54,3 +54,7 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_slide_cycles_worst"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 125000                      # the outline: 500 x 250 um on the 50 um bump array
