@@ -174,6 +174,12 @@ $(TILE)/qdec_tile_typical.lib $(TILE)/qdec_tile_fast.lib: $(TILE)/qdec_tile_%.li
 	@echo "tile: $* view"
 	VIEW_CORNER=$* $(call pnr,flow/tile/views.tcl,$(TILE)/views_$*.log,timed)
 
+# Clock insertion at the port registers, which the top's tree meets
+$(TILE)/port_clock.txt: $(TILE)/final.odb $(TILE)/final.spef flow/tile/port_clock.tcl constraints/qdec_tile.view.sdc \
+    constraints/qdec_tile.common.sdc
+	@echo "tile: port register clock"
+	$(call pnr,flow/tile/port_clock.tcl,$(TILE)/port_clock.log,timed)
+
 # Whole sign-off of the tile
 signoff-tile: $(TILE)/qdec_tile.gds $(TILE)/final.def views
 	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --out $(BUILD)/signoff/qdec_tile
@@ -282,16 +288,24 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 	@cat $(TOP)/cts_timing.rpt
 
 # Global and detailed routing, then repair on extracted wires
-$(TOP)/route.inputs: $(TOP)/cts.odb flow/top/route.tcl $(TOP_STAGE_COMMON) FORCE
+$(TOP)/route.inputs: $(TOP)/cts.odb flow/top/route.tcl $(TILE_VIEWS)/port_clock.txt $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/route.odb: $(TOP)/route.inputs
 	@echo "top: routing"
-	$(call top_pnr,flow/top/route.tcl,$(TOP)/route.log,placement power_grid clocked timed routed route_violations antennas)
+	TILE_PORT_CLOCK=$(TILE_VIEWS)/port_clock.txt $(call top_pnr,flow/top/route.tcl,$(TOP)/route.log,placement power_grid clocked timed routed route_violations antennas)
 	@cat $(TOP)/route_timing.rpt
 
+# Clock ECO on the extracted routed layout
+$(TOP)/clock_eco.inputs: $(TOP)/route.odb flow/top/clock_eco.tcl $(TILE_VIEWS)/port_clock.txt $(TOP_STAGE_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/clock_eco.odb: $(TOP)/clock_eco.inputs
+	@echo "top: clock ECO"
+	TILE_PORT_CLOCK=$(TILE_VIEWS)/port_clock.txt $(call top_pnr,flow/top/clock_eco.tcl,$(TOP)/clock_eco.log,placement power_grid clocked timed routed)
+
 # Fill, final checks, DEF and parasitics
-$(TOP)/final.inputs: $(TOP)/route.odb flow/top/finish.tcl $(TOP_STAGE_COMMON) FORCE
+$(TOP)/final.inputs: $(TOP)/clock_eco.odb flow/top/finish.tcl $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/final.inputs

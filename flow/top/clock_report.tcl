@@ -41,3 +41,63 @@ proc clock_arrival {pin scene} {
     }
     return ""
 }
+
+# Clock pins of the spine registers that drive a tile's broadcast inputs or
+# take its reduction outputs
+proc spine_clock_pins {tile} {
+    set found {}
+    set pins [concat [get_fanin -to [get_pins $tile/bc_*] -startpoints_only] \
+        [get_fanout -from [get_pins $tile/rd_*] -endpoints_only]]
+    foreach pin $pins {
+        if {[catch {get_property $pin instance} cell] || $cell eq ""} continue
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            dict set found [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    dict values $found
+}
+
+# Mean clock arrival over a list of clock pins in one scene
+proc mean_arrival {pins scene} {
+    set times {}
+    foreach pin $pins {
+        set time [clock_arrival $pin $scene]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Insertion from a tile's clock pin to its port registers at a clock slew,
+# read from the tile's own layout, where it is given at a few slews
+proc port_insertion {slew} {
+    set table [string map {"\n" " "} [exec cat $::env(TILE_PORT_CLOCK)]]
+    set slews {}
+    dict for {key value} $table {
+        if {[regexp {^insertion_mean_([0-9]+)$} $key -> at]} {
+            lappend slews $at
+        }
+    }
+    set slews [lsort -integer $slews]
+    set low [lindex $slews 0]
+    foreach high $slews {
+        if {$high >= $slew} break
+        set low $high
+    }
+    set low_value [dict get $table insertion_mean_$low]
+    set high_value [dict get $table insertion_mean_$high]
+    if {$high == $low} {
+        return $low_value
+    }
+    set share [expr {min(1.0, max(0.0, double($slew - $low) / ($high - $low)))}]
+    expr {$low_value + $share * ($high_value - $low_value)}
+}
+
+# Time by which a tile's port registers come before the spine registers'
+# mean, in the slow scene; positive when the tile's clock is early
+proc tile_clock_error {tile spine_mean} {
+    set pin [get_pins $tile/core_clk]
+    set slew [get_property $pin slew_max_rise]
+    expr {$spine_mean - [port_insertion $slew] - [clock_arrival $pin slow]}
+}

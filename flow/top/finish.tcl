@@ -2,7 +2,7 @@
 
 source flow/top/settings.tcl
 source tools/pnr_top_hooks.tcl
-read_db $build/route.odb
+read_db $build/clock_eco.odb
 source flow/common/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/qdec_top.flow.sdc

@@ -22,6 +22,43 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # Repair on the global routes, and route again what the repair touched
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Delay each tile's clock pin so that its port registers meet the spine
+# registers they talk to. The tree builder balances a tile by the latest
+# register of its timing view, but the port registers sit near the tile's
+# clock pin and come some 20 ps earlier. Their insertion comes from the
+# tile's own layout. One buffer goes in at the leaf that drives the pin,
+# of the size whose delay comes closest on the global routes, and the
+# clock ECO on the extracted layout then picks its flavour.
+source flow/top/clock_report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach tile [get_cells -filter "ref_name == qdec_tile"] {
+    set name [get_full_name $tile]
+    set pin [get_pins $name/core_clk]
+    set spine_mean [mean_arrival [spine_clock_pins $name] slow]
+    set before [tile_clock_error $name $spine_mean]
+    set driver [[[[$block findITerm $name/core_clk] getNet] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set inst [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+    set best ""
+    set best_error 1e30
+    foreach master $clock_delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -global_routing
+        set error [tile_clock_error $name $spine_mean]
+        if {abs($error) < abs($best_error)} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "route: %s clock pin %.1f ps early, and %.1f ps with %s" $name $before $best_error $best]
+}
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

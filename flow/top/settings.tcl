@@ -60,6 +60,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 
+# Delay buffer sizes on the tile clock pins, tried on the global routes,
+# and the flavours that the clock ECO tries on the extracted layout
+set clock_delay_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_flavours {_L _SL}
+
 # Repair margins
 set setup_margin 10
 set hold_margin 6
