@@ -1,0 +1,457 @@
+Integration guide
+=================
+
+QDEC is a hardened block of 500 by 250 um in ASAP7 that decodes one
+stabilizer type of a 7 by 7 surface-code patch at 1.0 GHz. You place it as
+one macro, ``qdec_top``, once for each stabilizer type. It holds eight
+copies of the hardened tile ``qdec_tile``, three SRAMs and the top's own
+logic, and it takes its supply from a bump array over its whole area.
+Inside each tile sits the chip's process and thermal monitor
+``tile_monitor``, a black box whose layout you supply.
+
+What the ports do is specified in the Interface chapter, and every budget
+below is derived in the Top port budgets chapter.
+
+Ports
+-----
+
+Every port sits on M6 at the west or east edge, level with the spine
+between y = 107.0 and 143.0 um, except ``core_clk``, which is on M7 at the
+middle of the north edge (x = 250 um). Each bus keeps its bit order.
+
+A budget is the time that your side of the boundary takes of the clock
+cycle: the input delay before an input, or the output delay after an
+output. Budgets count from the mean clock arrival at the block's
+registers, so the block's own clock insertion delay is already inside
+them and inside the timing views. Every minimum delay is 0, so each side
+holds its own hold margin. The block was closed with a
+``BUFx4_ASAP7_75t_L`` driving every input and 2 fF on every output. If
+your drivers are weaker or your loads larger, time the boundary with the
+timing views rather than with these figures.
+
+Syndrome ingress, ``core_clk``, west edge.
+
+================== ===== ===== =============== ===========
+Port               Dir   Bits  Budget, func    Budget, shift
+================== ===== ===== =============== ===========
+``syn_valid``      in    1     450 ps          4 ns
+``syn_data``       in    64    450 ps          4 ns
+``syn_ready``      out   1     400 ps          4 ns
+================== ===== ===== =============== ===========
+
+Correction stream, ``core_clk``, east edge.
+
+================== ===== ===== =============== ===========
+Port               Dir   Bits  Budget, func    Budget, shift
+================== ===== ===== =============== ===========
+``corr_valid``     out   1     400 ps          4 ns
+``corr_data``      out   128   400 ps          4 ns
+``corr_ready``     in    1     450 ps          4 ns
+================== ===== ===== =============== ===========
+
+Weight ring, ``ring_clk``, west edge.
+
+================================================ ===== ===== ============ ===========
+Port                                             Dir   Bits  Budget, func Budget, shift
+================================================ ===== ===== ============ ===========
+``ring_in``                                      in    8     10 ns        4 ns
+``ring_shift``, ``ring_apply``, ``ring_capture`` in    1     10 ns        4 ns
+``ring_out``                                     out   8     10 ns        4 ns
+``ring_ready``, ``ring_done``                    out   1     10 ns        4 ns
+================================================ ===== ===== ============ ===========
+
+Clocks, resets and test.
+
+================== ===== ===== ======= ======== ============================
+Port               Dir   Bits  Clock   Edge     Budget
+================== ===== ===== ======= ======== ============================
+``core_clk``       in    1             north    see Clocks
+``ring_clk``       in    1             west     see Clocks
+``core_rst_n``     in    1     async   west     bounded to 1 ns in func, 4 ns
+                                                in shift
+``ring_rst_n``     in    1     async   west     as ``core_rst_n``
+``scan_en``        in    1     static  west     held in each mode
+``test_mode``      in    1     static  west     held in each mode
+``scan_in``        in    45    either  west     200 ps (core chains) or 10 ns
+                                                (ring chains) in func, 4 ns
+                                                in shift
+``scan_out``       out   45    either  east     as ``scan_in``
+================== ===== ===== ======= ======== ============================
+
+The budgets of ``syn_valid`` and ``syn_data`` (450 ps), of ``corr_valid``
+and ``corr_data`` (400 ps) and of the ring ports in mode ``func`` (10 ns)
+are the specification's. The others are derived in the Top port budgets
+chapter.
+
+Clocks
+------
+
+============== ============= ============== ===================================
+Clock          Mode ``func`` Mode ``shift`` Relation
+============== ============= ============== ===================================
+``core_clk``   1.000 ns      10 ns          four times the 250 MHz sample clock
+``ring_clk``   20 ns         10 ns          asynchronous to ``core_clk``
+============== ============= ============== ===================================
+
+The block was closed with 30 ps of setup uncertainty, 8 ps of hold
+uncertainty and 5% of on-chip variation on cells and wires. ``core_clk``
+reaches the spine centre down the channel between ``u_tile1`` and
+``u_tile2`` and feeds one balanced tree for the top's registers, the eight
+tiles and the SRAMs. ``ring_clk`` has a small tree of its own. Drive each
+clock from your tree into its pin. The timing views include the block's
+insertion delay in every arc, so balance your tree against the views.
+
+The three signals that cross between the clocks inside the block each pass
+a three-stage synchronizer, and the block's own constraints bound those
+paths. Your constraints can treat the two clocks as asynchronous.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. You can drive them
+asynchronously to both clocks, since each passes its own three-stage
+synchronizer. Hold each reset low for at least 100 ns, alone or together.
+That is five ring cycles, enough for the ring domain's synchronizer, the
+pipeline register to the tiles and the synchronizers of the apply
+handshake in the other domain. The synchronizers sample on clock edges,
+so both clocks must run while a reset is low.
+
+While a reset is low, and until the logic behind them leaves reset,
+``syn_ready``, ``corr_valid`` and ``ring_ready`` are 0, so no port accepts
+a transfer. A transfer offered in the first cycle
+after the reset ends is taken as usual. A core reset empties the window,
+the syndrome history and the correction FIFO, and words not yet taken on
+``corr_*`` are lost. It also sets every working weight back to 2, so you
+must apply your weights again after every core reset. A ring reset clears
+the ring control and ``ring_done``, and decoding goes on with the working
+weights it has. The Interface chapter (section Resets) gives the outcome of
+a reset in each phase of an apply.
+
+Streams
+-------
+
+Both streams move one word in each ``core_clk`` cycle in which valid and
+ready are both 1. A syndrome beat carries one round, with the stabilizer
+outcomes in bits 39 to 0 (vertex ``i`` in bit ``i``, 24 vertices at 7 by
+7), the round tag in bits 47 to 40 and the last-round flag in bit 48. A
+correction word carries the data-qubit flips of one round from bit 0 up
+(qubit ``row * 7 + col``, 49 bits at 7 by 7), its round tag in bits 88 to
+81, the last-round flag in bit 89 and the overflow flag in bit 90. Once
+``corr_valid`` is 1 it holds, with ``corr_data``, until you take the word.
+Correction words leave in round order. The Interface chapter (sections
+Syndrome beat, Correction word and Streams) gives the full formats and
+rules.
+
+Weight ring
+-----------
+
+The ring is a chain of 680 stages of 8 bits in the ``ring_clk`` domain,
+85 in each tile: a monitor stage followed by one stage per edge. It runs
+from ``ring_in`` through ``u_tile0`` to ``u_tile7`` and back to
+``ring_out``, which is the last stage of ``u_tile7``. A weight file
+therefore lists the stages from the last stage of ``u_tile7`` back to the
+monitor stage of ``u_tile0``. The ring stages have no reset.
+
+To load a set of weights:
+
+#. Wait for ``ring_ready`` to be 1.
+#. Shift 680 values in on ``ring_in``, one in each ``ring_clk`` cycle with
+   ``ring_shift`` at 1.
+#. Raise ``ring_apply`` for one cycle in which ``ring_ready`` is 1.
+   ``ring_ready`` then falls, and the ring holds still.
+#. Wait for ``ring_done``. The working weights change at the next slide
+   boundary of the core, and ``ring_done`` rises once the core has copied
+   them. ``ring_ready`` returns shortly after, when the core has dropped
+   its acknowledge.
+
+A slide in progress always finishes with the weights it started with.
+While the decoder waits for rounds, every core cycle is a slide boundary,
+so an apply to an idle decoder completes within a few ring cycles.
+
+To read the monitors, raise ``ring_capture`` for one cycle while
+``ring_ready`` is 1. Each tile's monitor stage then loads its monitor's
+code, and the edge stages shift if ``ring_shift`` is also 1. Shift the
+ring out on ``ring_out`` to read the eight codes.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.7 V nominal.
+It is fed from VDD and VSS bumps that alternate in a checkerboard on a
+50 um array over the whole die, 10 columns by 5 rows, with the first row
+and column 25 um inside the die edge. The bump in column ``i`` and row
+``j`` is centred at (25 + 50i, 25 + 50j) um and is on VDD where
+``i + j`` is even, so the south-west bump is VDD and each net has 25
+bumps. Each bump was assumed to be a 20 um pad.
+
+The block's top grid has straps of 1.6 um on M9 (vertical) and M8
+(horizontal), repeating every 10 um for each net. VDD straps are centred
+at 17.5 + 10k um and VSS straps at 22.5 + 10k um from the die origin, in x
+on M9 and in y on M8, so every 20 um pad covers two straps of each net.
+The M9 straps are the block's supply pins. The supply is fed at four
+points on the two M9 straps of the bump's own net under each pad,
+5 um either side of the bump centre in y:
+
+====== ============================================================
+Net    Feed points of the bump at (x, y)
+====== ============================================================
+VDD    (x - 7.5, y - 5), (x - 7.5, y + 5), (x + 2.5, y - 5), (x + 2.5, y + 5)
+VSS    (x - 2.5, y - 5), (x - 2.5, y + 5), (x + 7.5, y - 5), (x + 7.5, y + 5)
+====== ============================================================
+
+That gives 100 feed points for each net. The power grid script writes
+them for the die it builds, and the top's sign-off configuration lists
+them as its power sources. If your bumps or pads differ from this array,
+the drop figures of the block do not hold for your chip.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's
+power, which is 2.4% at the workload's own power. The block shares it as
+2.1% for the top, from the feed points to the tile pins, and 0.3% inside
+each tile. Each SRAM counts 4 mW. The limit counts from the feed points,
+so the drop in your package and bumps comes on top of it.
+
+Layers
+------
+
+============ ================================= ===============================
+Layer        Tile                              Top
+============ ================================= ===============================
+M1           cells and supply rails            cells and rails in the spine
+M2           signals and supply rails          signals and rails in the spine
+M3           signals                           signals
+M4           signals, link pins                signals
+M5           signals, supply straps,           signals, straps in the spine
+             spine-facing pins                 and over the SRAMs
+M6           signals, link pins, supply        signals, straps in the spine,
+             straps (the tile's supply pins)   port pins
+M7           not used                          signals, ``core_clk`` pin,
+                                               straps over the whole die
+M8, M9       not used                          supply straps only, over the
+                                               whole die
+============ ================================= ===============================
+
+Tiles route signals on M2 to M6 and the top on M2 to M7, with clocks on
+M4 and above. M8 and M9 carry power only. Because the straps cover the
+whole die, the block's abstract blocks M1 to M9 over its full outline.
+Your signals cannot cross the block and reach it only at its edge pins.
+V9 and the Pad layer above M9 are left to your bumps.
+
+Keep-outs
+---------
+
+Each tile keeps a 12 um square free for the monitor. In the tile's own
+frame it is the south-east corner, next to the spine-facing edge. The
+lower row of tiles is turned by 180 degrees, so there the keep-out is in
+the tile's north-west corner, which again faces the spine. These are the
+monitor outlines in the block's frame, from the placed databases:
+
+============ =========== ============================================
+Tile         Orientation Monitor outline (um)
+============ =========== ============================================
+``u_tile0``  R0          (120.228, 145.080) to (132.228, 157.080)
+``u_tile1``  R0          (232.932, 145.080) to (244.932, 157.080)
+``u_tile2``  R0          (345.636, 145.080) to (357.636, 157.080)
+``u_tile3``  R0          (458.340, 145.080) to (470.340, 157.080)
+``u_tile4``  R180        (367.764, 92.872) to (379.764, 104.872)
+``u_tile5``  R180        (255.060, 92.872) to (267.060, 104.872)
+``u_tile6``  R180        (142.356, 92.872) to (154.356, 104.872)
+``u_tile7``  R180        (29.652, 92.872) to (41.652, 104.872)
+============ =========== ============================================
+
+The block's GDS holds empty cells for the three SRAMs (``fakeram_256x64``,
+``fakeram7_128x64``, ``fakeram_256x128``) and for the monitor. Merge the
+layouts of these macros under the same cell names before you run DRC and
+LVS on the chip.
+
+Test
+----
+
+Every flip-flop except the reset synchronizers is a scan flip-flop, and
+each chain has one clock. There are 45 chains. Tile ``t`` owns chains
+``5t`` to ``5t+4``, the last of them on ``ring_clk``. Chains 40 to 43 are
+the top's ``core_clk`` chains and chain 44 its ``ring_clk`` chain. Every
+clock gate is the kit's ICG cell with its test enable on ``scan_en``.
+
+======================== ========== ================ ========
+Chains                   Clock      Flip-flops       Inverts
+======================== ========== ================ ========
+``5t`` to ``5t+3``       core_clk   1,471 to 1,474   no
+``5t+4``                 ring_clk   681              no
+40 to 43                 core_clk   911 to 913       no
+44                       ring_clk   9                no
+======================== ========== ================ ========
+
+The lengths are those of the routed netlist, traced and shifted by the
+project's scan shift check. The longest chain takes 1,474 shift cycles,
+14.7 us at 100 MHz.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1, both resets at 1 and
+every functional input still, and clock ``core_clk`` and ``ring_clk``
+together at 10 ns. ``test_mode`` bypasses the reset synchronizers, so in
+this mode the raw resets reach the logic directly and are timed as
+ordinary inputs. In mode ``func`` both controls must be 0. The block is
+constrained and signed off in these two modes only, so capture is not
+timed at speed.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the routed
+databases as they stand, with a folder for each level (``qdec_top``,
+``qdec_tile``) and one for the monitor (``tile_monitor``). It fails if any
+file is missing or empty, or if a database changed while the views were
+written. ``manifest.json`` gives each file's
+SHA-256, its corner, its source and the commit it came from, with
+``dirty`` after the commit where the tree had changes that were not
+committed. ``SHA256SUMS`` holds the same digests for ``sha256sum -c``.
+
+==================== ================================================ ==================
+File                 Content                                          Corner
+==================== ================================================ ==================
+``qdec_top.gds``     layout, with empty SRAM and monitor cells
+``qdec_top.lef``     abstract
+``qdec_top_slow``    timing view (``.lib``)                           slow, estimate
+``qdec_top_typical`` timing view (``.lib``)                           typical
+``qdec_top_fast``    timing view (``.lib``)                           fast, estimate
+``qdec_top.v``       routed netlist, tiles as ``qdec_tile``
+``qdec_top.spef``    parasitics of the top's own wires                all three
+``qdec_top.*.sdc``   constraints of modes ``func`` and ``shift``, and
+                     those that the timing views were written with
+``qdec_tile.gds``    tile layout, with an empty monitor cell
+``qdec_tile.lef``    tile abstract
+``qdec_tile_*.lib``  tile timing views, one for each corner           slow, typical, fast
+``qdec_tile.v``      routed tile netlist
+``qdec_tile.spef``   parasitics of the tile                           all three
+``qdec_tile.*.sdc``  tile constraints of both modes, the part they
+                     share, and those of the timing views
+``tile_monitor.lef`` monitor abstract
+``tile_monitor_*``   monitor timing views (``.lib``)                  slow, typical, fast
+``tile_monitor.sv``  monitor simulation model
+``integration.rst``  this guide
+==================== ================================================ ==================
+
+The corners are those of the kit's libraries: slow is SS at 0.63 V and
+100 C, typical is TT at 0.7 V and 25 C, and fast is FF at 0.77 V and 0 C.
+Setup was signed off at the slow corner and hold at the slow and fast
+corners, so use the slow views for setup, the slow and fast views for
+hold, and the typical views for power and nominal timing. Each Liberty
+view was written in a session that loaded its own corner alone, from
+constraints without a driving cell on the clock pins, with the scan
+controls left free so that the view holds the arcs of both modes.
+
+The SRAM timing views of the kit are typical only. The top's slow and fast
+views therefore rest on typical SRAM timing, derated by 10% each way, and
+are marked as estimates, as is every timing figure of the top at those
+corners. The top's typical view uses the SRAMs at their own corner.
+
+The kit has a single set of extraction rules, so each level has one SPEF
+at that one RC corner, and the same file serves the slow, typical and
+fast corners. No minimum or maximum RC corner exists for it. To time the
+block flat, read the top's SPEF and then the tile's SPEF once for each
+instance ``u_tile0`` to ``u_tile7``, with the tile's netlist linked in
+place of its timing view. Fill, decap and tap cells have no timing view.
+
+The constraints are those that sign-off reads. They source the sign-off
+environment's clock arrival helper (``/opt/signoff/sdc.tcl``), which sets
+each port delay against the register clock pin nearest the mean clock
+arrival once the tree is built. That helper is not part of the hand-off,
+so where your timer lacks it, give the delays with ``-clock`` alone and
+allow for the block's insertion delay yourself. The times are in ps and the
+loads in fF.
+
+The top's views already contain the tiles, so you need the tile's views
+only to time the block flat or to look inside it.
+
+The monitor
+-----------
+
+``tile_monitor`` is a black box of 12 by 12 um in the ``ring_clk`` domain.
+The tile's layout is built around its abstract, so your monitor must keep
+the same size, pins, pin shapes and supply pin heights. A monitor with a
+different abstract needs a new tile layout.
+
+================== ===== ===== ======================================================
+Pin                Dir   Layer Shape in the monitor's frame (um)
+================== ===== ===== ======================================================
+``clk``            in    M3    x 2.520 to 2.538, y 11.7 to 12.0 (north edge)
+``code[k]``        out   M3    x 3.240 + 0.72k to 3.258 + 0.72k, y 11.7 to 12.0
+``VDD``            inout M6    x 0 to 12, y 6.144 to 6.432
+``VSS``            inout M6    x 0 to 12, y 5.760 to 6.048
+================== ===== ===== ======================================================
+
+The abstract obstructs M1 to M4 from y = 0 to 11.6 um, which leaves the
+pin band along the north edge, M5 over the whole outline, and M6 over the
+whole outline except the band of the supply pins (y = 5.68 to 6.512 um).
+Your layout must use no layer above M6, because the top routes M7 over the
+tiles.
+
+The timing views model ``code[7:0]`` as outputs launched by the rising
+edge of ``clk``, with no check at ``clk`` and no power. ``clk`` loads
+0.6 fF and accepts a transition of up to 320 ps. ``code`` drives at most
+46.08 fF.
+
+========= ==================== ============================================
+Corner    Conditions           ``clk`` to ``code``, 5 ps and 0.72 fF to
+                               160 ps and 46.08 fF
+========= ==================== ============================================
+slow      SS, 0.63 V, 100 C    62 to 176 ps
+typical   TT, 0.7 V, 25 C      42.2 to 119.7 ps
+fast      FF, 0.77 V, 0 C      32.2 to 91.5 ps
+========= ==================== ============================================
+
+In each tile the instance ``u_monitor`` takes the free-running
+``ring_clk`` on ``clk``, and its ``code`` feeds the tile's monitor stage,
+which loads it on a ``ring_clk`` edge when you capture. In the routed
+tile that path has 19.77 ns of setup slack at the slow corner and 50.6 ps
+of hold slack at the fast corner with the clock-to-output of the views,
+so any clock-to-output from 0 to about 19 ns meets both checks. The
+monitor stage has no synchronizer. A monitor whose code changes other
+than on the rising edge of ``clk`` must hold it stable around the capture
+edge.
+
+The monitor is placed at (91.620, 1.080) um in the tile's frame,
+orientation R0, in the south-east corner of the tile's core, with its pins
+facing north into the tile. Its east edge lies 6 nm inside the core,
+because the clock pin is put on an M3 track. In the lower row it is turned
+with its tile, so its pins face south, again into the tile. The database
+holds no placement or routing blockage of its own around the monitor. The
+monitor's obstructions keep the tile's cells and wires out of its outline,
+and the rows are cut at that outline with no halo, so standard cells may
+abut it on the west and north. The tile's M6 supply straps are laid at the
+heights of the monitor's supply pins and run on into them. The tile's
+link pins on the east and west edges start 1 um above the keep-out, and
+its spine-facing pins stop 1 um west of it.
+
+The simulation model ``tile_monitor.sv`` registers a code on every rising
+edge of ``clk``. The code is the one that the testbench has set for the
+monitor's tile in ``qdec_tb_pkg::monitor_code``, and the tile is found from
+the ``u_tileN`` in the instance path. A monitor outside a tile drives
+unknowns. The model needs the testbench package to compile, so replace it
+with your monitor's own model, with the same ports, when you simulate the
+chip. Synthesis and the RTL see the monitor as a stub with its ports only.
+
+Open items
+----------
+
+What is still open is listed in the sign-off pending list
+(``signoff/pending``) and in Mutants the bench misses. Those lists are the
+current ones, and this summary is only their state when this guide was
+written:
+
+* the clock arrival between the spine registers and the tiles' port
+  registers misses the specification's 20 ps, although timing across the
+  boundary passes in flat timing,
+* the block has about 1.6 times the planned number of placed cells,
+* the testbench's sign-off list runs longer than its time budget,
+* a few mutants of the tile and the top survive the sign-off test list,
+  each with its cause and the test that would catch it.
+
+The hand-off itself has these limits:
+
+* the top's slow and fast timing views are estimates, because the SRAMs
+  have typical views only,
+* each SPEF is at the kit's single RC corner,
+* the constraints need the sign-off environment's clock arrival helper,
+* the GDS files hold empty cells for the SRAMs and the monitor,
+* the abstracts mark ``core_clk`` and ``ring_clk`` as signal pins, while
+  the timing views mark them as clocks.
