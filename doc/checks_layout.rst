@@ -4,10 +4,11 @@ Layout checks outside sign-off
 Two checks of the project's own cover what the sign-off command does not
 measure on the layouts: flat timing across the hierarchy, and the
 specification's targets for threshold voltage, floorplan, channels, clock
-skew and cell count. Both read the final layouts of the tile and the top
-as they stand in the build folder and never rebuild them, so you must
-first build both levels through their final stage, for example with
-``make views top-gds``. Results go to ``build/checks``.
+skew, cell count and the static drop of both levels together. Both read
+the final layouts of the tile and the top as they stand in the build
+folder and never rebuild them, so you must first build both levels
+through their final stage, for example with ``make views top-gds``. The
+drop is read from the final sign-off runs. Results go to ``build/checks``.
 
 =============================== ==============================================
 Command                         What it does
@@ -19,6 +20,8 @@ Command                         What it does
                                 first fails
 ``make checks-layout-selftest`` runs each check on a bad input, where it must
                                 fail
+``make ir-maps``                draws the IR drop maps and writes the table
+                                of worst drops in ``doc/ir_drop.rst``
 =============================== ==============================================
 
 Each check exits non-zero on any miss and on any input that is missing or
@@ -104,11 +107,22 @@ Spine to tile port registers          the widest gap in clock arrival between
                                       registers and the spine registers that
                                       they talk to, under 20 ps at the slow
                                       corner
+Combined static drop                  the top's drop at a tile plus the tile's
+                                      own worst drop, worst over the eight
+                                      tiles, times 1.25, at most 3% of 0.7 V
+                                      (21 mV) on each rail
+Tile power at the top                 the power that the top's IR run gives
+                                      each tile, at least 99% of the tile's
+                                      own run
 ===================================== =========================================
 
 The tolerances on utilization and aspect ratio are those of the floorplan
 check. Clock arrival is taken midway between the early and late arrival,
-so on-chip variation does not count as skew.
+so on-chip variation does not count as skew. The static drop is read from
+the voltage files of the final sign-off runs of both levels
+(``build/signoff/qdec_tile`` and ``build/signoff/qdec_top``, which you can
+change with ``CHECK_TILE_SIGNOFF`` and ``CHECK_TOP_SIGNOFF``), as
+described under `IR drop maps`_ below.
 
 The check also reports these figures, for which the documents set no
 limit:
@@ -138,4 +152,42 @@ top DEF with ``u_tile1`` moved   the channel from ``u_tile0`` to ``u_tile1``
 5 um east                        is 13 um
 tile DEF with every cell         the tile's SLVT share is 100%
 swapped to SLVT
+top VDD voltage file with the    the combined drop on VDD is over 21 mV
+node of ``u_tile0`` pulled
+30 mV low
+top run without its VSS voltage  the IR maps stop before they write any
+file                             picture
 ================================ ==============================================
+
+IR drop maps
+------------
+
+``make ir-maps`` reads the IR results of both sign-off runs and writes one
+map for each level and rail (``doc/images/ir_tile_vdd.png`` and so on) and
+the table in ``doc/ir_drop.rst``. Both are generated files, so you must
+commit them with the runs' results and never edit them by hand. The runs
+default to ``build/signoff/qdec_tile`` and ``build/signoff/qdec_top``, and
+you can give others with ``IR_TILE_RUN`` and ``IR_TOP_RUN``. The target
+needs matplotlib for ``/usr/bin/python3``.
+
+Sign-off judges each level's static drop at the workload's own power
+against its share, 0.3% for the tile and 2.1% for the top. The maps and the
+table give every drop at 1.25 times that power, which is the drop of the
+run multiplied by 1.25, because static drop scales linearly with current.
+The top's map marks the bump feed points of ``signoff/qdec_top.toml``, and
+the tile's map the M6 supply pin shapes of its abstract, which are its feed
+points.
+
+The drops of the two levels add. For each tile the top's drop is read at
+the node of the tile instance's supply terminal in the top's voltage file.
+Where that file holds no such node, the worst top node inside the tile's
+footprint is used instead, and where there is none of those either, the
+top's worst node anywhere, which gives a bound. The table says which of
+these it used. The tile placements come from the top's final DEF.
+
+A missing or unreadable input (voltage file, report, instance power table,
+LEF, DEF or configuration) stops both the maps and the target check with a
+``FAIL`` line. Note that a top run made against a partial tile run (one
+with ``--only``) has been seen to count every tile at 0 mW. Its drop at the
+tiles is then too low, the table marks the top and combined results as
+open, and the target check fails on the tile power.

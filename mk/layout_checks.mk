@@ -7,6 +7,8 @@ PYTHON ?= /usr/bin/python3
 CHECKS := $(BUILD)/checks
 CHECK_TILE := $(BUILD)/tile
 CHECK_TOP := $(BUILD)/top
+CHECK_TILE_SIGNOFF := $(BUILD)/signoff/qdec_tile
+CHECK_TOP_SIGNOFF := $(BUILD)/signoff/qdec_top
 FLAT := $(CHECKS)/flat
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_SRAMS := fakeram_256x64 fakeram7_128x64 fakeram_256x128
@@ -60,7 +62,8 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix /session.log,$(FLAT_SESSIONS)))
 CHECK_TARGET_ARGS = --tile-def $(CHECK_TILE)/final.def --top-def $(CHECK_TOP)/final.def \
   --tile-synth $(CHECK_TILE)/synth/qdec_tile.v --tile-lef $(CHECK_TILE)/qdec_tile.lef \
   --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  --lef views/tile_monitor.lef --record $(CHECK_TILE)/floorplan.json
+  --lef views/tile_monitor.lef --record $(CHECK_TILE)/floorplan.json \
+  --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF)
 
 check-targets: $(FLAT)/func_slow/session.log $(FLAT)/func_fast/session.log
 	$(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) \
@@ -68,7 +71,7 @@ check-targets: $(FLAT)/func_slow/session.log $(FLAT)/func_fast/session.log
 
 # Each check on a bad input, where it must fail
 SELFTEST := $(CHECKS)/selftest
-checks-layout-selftest: $(FLAT)/inputs/limits.tcl
+checks-layout-selftest: $(FLAT)/inputs/limits.tcl ir-maps-selftest
 	@echo "selftest: flat timing with a core clock of 200 ps"
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)/flat
@@ -105,4 +108,17 @@ checks-layout-selftest: $(FLAT)/inputs/limits.tcl
 	  echo "selftest: FAIL, the target check passed an all-SLVT tile"; exit 1; fi
 	grep -q 'FAIL  SLVT share of the tile' $(SELFTEST)/slvt_tile.txt
 	@echo "selftest: the target check failed on the SLVT share, as it must"
+	@echo "selftest: targets with the top's VDD node at u_tile0 pulled 30 mV low"
+	mkdir -p $(SELFTEST)/top_signoff/ir $(SELFTEST)/top_signoff/power
+	cp $(CHECK_TOP_SIGNOFF)/report.json $(SELFTEST)/top_signoff/
+	cp $(CHECK_TOP_SIGNOFF)/power/instances.tsv $(SELFTEST)/top_signoff/power/
+	cp $(CHECK_TOP_SIGNOFF)/ir/VSS.voltage.csv $(SELFTEST)/top_signoff/ir/
+	awk -F, -v OFS=, '$$1 == "u_tile0" { $$6 = sprintf("%.6f", $$6 - 0.030) } { print }' \
+	  $(CHECK_TOP_SIGNOFF)/ir/VDD.voltage.csv > $(SELFTEST)/top_signoff/ir/VDD.voltage.csv
+	grep -q '^u_tile0,VDD,' $(SELFTEST)/top_signoff/ir/VDD.voltage.csv
+	if $(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) --top-signoff $(SELFTEST)/top_signoff \
+	    --out $(SELFTEST)/pulled_node.txt > $(SELFTEST)/pulled_node.log; then \
+	  echo "selftest: FAIL, the target check passed a 30 mV drop at a tile"; exit 1; fi
+	grep -q 'FAIL  combined static drop on VDD' $(SELFTEST)/pulled_node.txt
+	@echo "selftest: the target check failed on the combined drop, as it must"
 	@echo "selftest: PASS"

@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ir_map  # noqa: E402
+
 SLVT_SHARE_LIMIT = 0.35
 UTILIZATION_TARGET = 0.54
 UTILIZATION_TOLERANCE = 0.01
@@ -131,11 +134,16 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--record", required=True)
     parser.add_argument("--flat", action="append", default=[])
+    parser.add_argument("--tile-signoff", required=True)
+    parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     report = Report()
 
     inputs = [args.tile_def, args.top_def, args.tile_synth, args.tile_lef, args.record] + args.lef + args.flat
+    for run in (args.tile_signoff, args.top_signoff):
+        inputs += [f"{run}/report.json"] + [f"{run}/ir/{rail}.voltage.csv" for rail in ir_map.RAILS]
+    inputs.append(f"{args.top_signoff}/power/instances.tsv")
     missing = [path for path in inputs if not Path(path).exists()]
     report.expect(not missing, f"inputs present, {missing} missing")
     if missing:
@@ -254,7 +262,36 @@ def main():
             if name.startswith("tile_skew_") or name == "top_skew":
                 report.note(f"{corner}: {name.replace('_skew', '')} register skew {value} ps; the documents set no target")
 
+    # Static drop of both levels together at 1.25 times power
+    print("check_targets: combined static drop")
+    check_combined_drop(report, args.tile_signoff, args.top_signoff, args.top_def, args.tile_lef)
+
     return finish(report, args.out)
+
+
+def check_combined_drop(report, tile_signoff, top_signoff, top_def, tile_lef):
+    try:
+        data = ir_map.combined_drops(tile_signoff, top_signoff, top_def, tile_lef)
+    except ir_map.InputError as error:
+        report.expect(False, f"combined static drop inputs: {error}")
+        return
+    tile_mw = data["tile"]["power_mw"]
+    counted = [data["tile_power"].get(name, 0.0) for name in ir_map.TILES]
+    report.expect(min(counted) >= ir_map.TILE_POWER_SHARE * tile_mw,
+                  f"tile power in the top's IR run {min(counted):.3f} to {max(counted):.3f} mW per tile, against "
+                  f"{tile_mw:.3f} mW in the tile's own run (at least {ir_map.TILE_POWER_SHARE:.0%} of it)")
+    limit_v = ir_map.LIMIT_PCT / 100.0 * ir_map.SUPPLY_V
+    for rail in ir_map.RAILS:
+        entry = data["combined"][rail]
+        scaled = entry["drop"] * ir_map.SCALE
+        report.expect(scaled <= limit_v + 1e-12,
+                      f"combined static drop on {rail} at {ir_map.SCALE:g} times power {scaled * 1000:.2f} mV "
+                      f"({ir_map.pct(scaled):.3f} %, at most {limit_v * 1000:.1f} mV or {ir_map.LIMIT_PCT:g} %), "
+                      f"{entry['tile']}: top {entry['top'] * 1000:.2f} mV ({entry['method']}) plus tile "
+                      f"{entry['own'] * 1000:.2f} mV at 1x")
+        if entry["methods"] != ["pins"]:
+            report.note(f"{rail}: the top's drop at some tiles is taken by {', '.join(entry['methods'])}, "
+                        f"for want of nodes on the tiles' supply pins")
 
 
 def finish(report, out):
