@@ -8,10 +8,14 @@ EQUIV_TOOL := eqcheck
 THREADS ?= 6
 export THREADS
 
+# Synthesis and layout results follow the thread count, so both run at a
+# fixed count whatever THREADS gives the checks
+BUILD_THREADS := 8
+
 # Run synthesis: $(call synth,TOP,FILE_LIST,SDC,OUT_DIR,BLACKBOXES,LIBERTY)
 define synth
 SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(6)' SYNTH_THREADS='$(THREADS)' \
+SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(6)' SYNTH_THREADS='$(BUILD_THREADS)' \
 $(SYNTH_TOOL) --run-record $(4)/synth.run.json tools/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -40 $(4)/synth.log | cut -c1-300; exit 1; }
 endef
@@ -19,7 +23,7 @@ endef
 # Run a layout stage: $(call pnr,SCRIPT,LOG,CHECKS)
 define pnr
 PNR_SCRIPT=$(1) PNR_CHECKS='$(3)' \
-$(PNR_TOOL) --no-guess -no_init -no_splash -threads $(THREADS) -exit tools/pnr_stage.tcl > $(2) 2>&1 \
+$(PNR_TOOL) --no-guess -no_init -no_splash -threads $(BUILD_THREADS) -exit tools/pnr_stage.tcl > $(2) 2>&1 \
   || { tail -40 $(2) | cut -c1-300; exit 1; }
 endef
 
