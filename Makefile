@@ -182,7 +182,7 @@ $(TILE)/port_clock.txt: $(TILE)/final.odb $(TILE)/final.spef flow/tile/port_cloc
 
 # Whole sign-off of the tile
 signoff-tile: $(TILE)/qdec_tile.gds $(TILE)/final.def views
-	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --out $(BUILD)/signoff/qdec_tile
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/qdec_tile
 
 # Equivalence of the stitched netlist with the RTL
 $(TILE)/equiv.inputs: $(TILE)/global.odb tools/equiv.sh FORCE
@@ -330,7 +330,7 @@ $(TOP)/qdec_top.gds: $(TOP)/final.def $(TILE_VIEWS)/qdec_tile.gds flow/common/gd
 
 # Whole sign-off of the top, after the tile's
 signoff-top: $(TOP)/qdec_top.gds $(TOP)/final.def
-	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --out $(BUILD)/signoff/qdec_top
+	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/qdec_top
 
 # Pictures of the placed and routed top
 $(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
@@ -372,9 +372,10 @@ function:
 	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_top.mutants || status=1; \
 	exit $$status
 
-# Both levels from a clean checkout to GDS, their sign-off runs and the
-# project's own checks. Every step runs, and any failure fails the target.
-OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets checks-selftest checks-layout-selftest
+# Both levels from a clean checkout to GDS, their sign-off runs, the
+# project's own checks and the hand-off views. Every step runs, and any
+# failure fails the target.
+OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets ir-maps checks-selftest checks-layout-selftest
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
@@ -384,6 +385,7 @@ signoff:
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI
@@ -391,4 +393,4 @@ ci:
 	$(MAKE) -k function global equiv place early-tile early-top check-floorplan
 
 clean:
-	rm -rf $(TILE) $(TOP) $(BUILD)/kit
+	rm -rf $(TILE) $(TOP) $(BUILD)/kit $(BUILD)/handoff
