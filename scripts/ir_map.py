@@ -105,6 +105,20 @@ def read_instance_power(folder, cell):
                 powers[fields["instance"]] = 1000.0 * float(fields["total_w"])
             except (KeyError, ValueError):
                 raise InputError(f"{path}: line {number} unparsed") from None
+
+    # Add what the power check counts for each instance of a hardened block
+    # beyond its Liberty, which it states in a note of the power check
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        raise InputError(f"{report}: missing")
+    try:
+        notes = json.loads(report.read_text())["checks"]["power"]["notes"]
+    except (KeyError, TypeError, ValueError):
+        raise InputError(f"{report}: no notes of the power check") from None
+    for note in notes:
+        found = re.fullmatch(r"each (\S+) counts with the ([0-9.]+) mW of its own run", note)
+        if found and found.group(1) == cell:
+            powers = {name: value + float(found.group(2)) for name, value in powers.items()}
     return powers
 
 
