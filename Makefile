@@ -375,7 +375,8 @@ function:
 # Both levels from a clean checkout to GDS, their sign-off runs, the
 # project's own checks and the hand-off views. Every step runs, and any
 # failure fails the target.
-OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets ir-maps checks-selftest checks-layout-selftest
+OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets ir-maps pictures checks-selftest \
+  checks-layout-selftest pictures-selftest
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

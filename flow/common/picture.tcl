@@ -9,4 +9,10 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 900 $::env(PICTURE_PNG)
+# Draw without the supply nets, whose straps would cover every macro and
+# channel
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
