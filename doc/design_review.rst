@@ -5,8 +5,10 @@ The plan of QDEC was reviewed against the requirements before design work
 started, and again later on a second set of cases. Each row gives a case
 that breaks the plan as first written, how serious it is, what the
 specification does about it, and the test or run that covers it. Rows R1
-to R12 come from the first review and S1 to S6 from the second. The bench
-runs are those of the testbench chapter.
+to R12 come from the first review and S1 to S6 from the second. Rows F1 to
+F9 come from the review of the first full sign-off pass of both levels,
+with the run that shows each fix. The bench runs are those of the
+testbench chapter.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,73 @@ runs are those of the testbench chapter.
      - The reset synchronizer samples both edges of the reset, and the
        handshakes fall in the same clock cycle as the logic is reset.
      - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``
+   * - F1
+     - The top's power of 28.1 mW (run T02) is less than the eight tiles'
+       own 8 x 7.02 mW. That run read a partial tile report, so each tile
+       entered the top's power and IR runs at 0 W and the top's IR drop of
+       1.68% and 1.93% left the tiles' current out.
+     - high
+     - The top's sign-off reads the tile's whole run of the same build,
+       in which each tile counts with its own run's power. The targets
+       check fails when a tile draws less in the top's run than in its
+       own.
+     - run T03 (85.2 mW with the tiles, drop 2.00% and 2.02%)
+   * - F2
+     - The power runs averaged over the whole short workload run,
+       power-on reset and window load included, not over the peak.
+     - medium
+     - ``test=workload`` prints ``peak_start_ns`` and ``peak_end_ns``
+       around the decode of the peak burst, and both levels' power runs
+       count only that window (Power in the specification).
+     - ``test=workload``, runs R06 and T03
+   * - F3
+     - The README gave the 1x drops as figures at 1.25 times peak power,
+       and no check held the two levels' drops together.
+     - medium
+     - Both figures are given, and the targets check holds the combined
+       worst drop per rail at 1.25x to 3%.
+     - ``make check-targets``, ``make ir-maps``
+   * - F4
+     - The spine and the tiles' port registers differed by 20.2 to
+       35.0 ps (target under 20 ps), because the tree builder balanced
+       each tile by the latest register of its view, and the port
+       registers came 17 to 22 ps early.
+     - medium
+     - A delay buffer on each tile clock pin, sized on the global routes
+       against the tile's own port register insertion, and a clock ECO on
+       the extracted layout that picks its flavour.
+     - flat timing and ``make check-targets``, run T03
+   * - F5
+     - The project's own pending rows used keys with a colon, which read
+       as a configuration's check.
+     - low
+     - The rows are keyed by plain names.
+     - ``signoff/pending``
+   * - F6
+     - The placed cell count of about 346,000 stood against an estimate
+       of 214,000 that no part of the plan derived.
+     - medium
+     - The planned size is derived from its parts in the Sizes chapter of
+       the specification.
+     - Sizes in the specification, ``make check-targets``
+   * - F7
+     - Survivors with a known catching test stayed uncaught, and the
+       sign-off list ran over its 40 s budget.
+     - medium
+     - The catching cases joined the sign-off list (Mutants the bench
+       misses).
+     - the mutant check of both levels
+   * - F8
+     - The T02 record held a stray placeholder line, and the top picture
+       was covered by the grid.
+     - low
+     - The line is replaced by the levels result, and the pictures are
+       drawn with the grid hidden, with a density picture of each level.
+     - ``make pictures``
+   * - F9
+     - The floorplan check gives 54.4% from the synthesized area, but the
+       routed tile's cells take about 67% of its core.
+     - low
+     - Both are given, and the 54% target is held at the synthesized
+       area (Floorplan).
+     - ``make check-floorplan``

@@ -83,7 +83,10 @@ own against the tile's whole run (R05), it passed::
 
     PASS  levels       1 of 1 items passed, 6 s
 
-@@LEVELS2@@
+Note added after the run: the partial tile report also gave each tile 0 W
+in this run's power and IR checks, so the power of 28.1 mW below is the
+top's own logic and the SRAMs alone, and the IR drop leaves the tiles'
+current out (record T03).
 
 ================================ ==================================
 Figure                           Value
@@ -94,8 +97,8 @@ Hold, func, FF                   +9.2 ps
 Setup and hold, shift            +0.70 ns and +9.2 ps
 Clock skew, latency (SS)         22.8 ps, 438.4 ps
 IR drop VDD / VSS                1.68% / 1.93% (limit 2.1%)
-Power, workload, TT              28.1 mW (SRAMs and tiles from
-                                 their views)
+Power, workload, TT              28.1 mW (own logic and SRAMs; the
+                                 tiles entered at 0 W)
 Mutants                          26 of 30, 14 of 20 in control
 Coverage, lines and branches     92.9%, 91.9%
 Own placed cells                 24,811
