@@ -181,3 +181,74 @@ each bump serves (a 40 um radius) drops
 5.3 mA x 1.1 / (2 pi) x ln(40 / 10) = 1.3 mV, or 0.18% of the supply.
 That leaves most of the top's 2.1% share for M7 and the spine grid.
 Sign-off measures the drop on the routed database.
+
+Tile utilization
+----------------
+
+The tile's core is 102.55 by 85.59 um (317 rows of 1,899 sites, or
+8,776.9 um2), and the monitor's keep-out takes 144 um2 of it in the
+south-east corner. The outline is the one that 54% of the synthesized
+area gave the tile of run R03, and it is held fixed so that the turned
+tiles' pins keep their access at the top when the netlist changes. Two utilization figures are given for the
+tile, and they count different cells. Both are read from the build of
+commit 568976c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cells counted
+     - Cell area
+     - Divided by
+     - Value
+   * - Floorplan
+     - every cell of the synthesized netlist but the monitor
+     - 4,697.7 um2
+     - the core less the keep-out, 8,632.9 um2
+     - 54.4%
+   * - Routed
+     - every cell of the final DEF but the monitor, taps, end caps, fill
+       and decap
+     - 5,912.9 um2
+     - the whole core, 8,776.9 um2
+     - 67.4%
+
+The specification's 54% target is held to the floorplan figure, because
+the outline was fixed from the synthesized area. The floorplan stage
+writes that area to ``build/tile/floorplan.json`` (``cell_area_um2``) and
+prints 54.4% in ``build/tile/floorplan.log``. The targets check
+(``scripts/check_targets.py``) sums the same area again from the
+synthesized netlist and requires 54% within one point. The floorplan
+check (``scripts/check_floorplan.py``) applies the same limit to the
+recorded area, but it measures the core from the origins of the rows,
+which leaves out the top row (102.55 by 85.32 um), so it prints 54.6%.
+
+The routed figure includes the cells that layout adds for scan, the clock
+tree, hold and repair. It is the sum of the kit's LEF sizes
+(``$FLOW_HOME/platforms/asap7/lef``) over the logic cells of
+``build/tile/final.def``, and the last detailed placement in
+``build/tile/route.log`` reports the same 5,912.89 um2 of movable cells.
+Beside the keep-out it is 68.5%. The router's stage reports
+(``final_timing.rpt``) give 69%, because they count the taps and the
+monitor as well. The floorplan check also holds the placed tile
+(``place.def``, before port buffers, clock tree and hold repair) to at
+most 70% of the core, counting taps and the monitor. That is 63.2% of the
+whole core, and the check prints 63.4% on its shorter core.
+
+====================================== ==========
+Part of the routed cell area           Area (um2)
+====================================== ==========
+Synthesized cells                      4,697.7
+Scan flip-flops for plain ones         +479.0
+Scan enable tree and chain inverters   +36.8
+Hold buffers                           +294.3
+Port buffers                           +105.0
+Clock tree                             +83.6
+Repair, with the sizing of every cell  +216.5
+Routed cells                           5,912.9
+====================================== ==========
+
+The scan flip-flop takes 25% more area than the plain one of the same
+drive, so scan accounts for 516 of the 1,215 um2 that layout adds, though
+it adds only 159 cells. The cell counts of each step are derived in the
+specification (Sizes, Cells added in layout).

@@ -28,18 +28,197 @@ Sizes
 
 The patch has ``PATCH_ROWS`` by ``PATCH_COLS`` data qubits, each 7 or 9,
 set in ``qdec_pkg``. A committed generator writes the graph tables of all
-four sizes into ``qdec_graph_pkg``, and the RTL works at any of them.
+four sizes into ``qdec_graph_pkg``, and the RTL works at any of them. The
+build uses 7 by 7, which after the first synthesis was the size nearest
+the first estimate of 25,000 cells per tile (run S01).
 
-========== ======== ====== ========== ======== ========== ======
-Patch      Vertices Space  Boundary   Time     Diagonal   Edges
-========== ======== ====== ========== ======== ========== ======
+========== ======== ====== ========== ======== ========== ====== ==========
+Patch      Vertices Space  Boundary   Time     Diagonal   Edges  In use
+========== ======== ====== ========== ======== ========== ====== ==========
+7 by 7     24       35     8          24       17         84     yes
+7 by 9     32       49     8          32       24         113
+9 by 7     30       45     10         30       22         107
 9 by 9     40       63     10         40       31         144
-========== ======== ====== ========== ======== ========== ======
+========== ======== ====== ========== ======== ========== ====== ==========
+
+The rows come first, so a 9 by 7 patch has ``PATCH_ROWS`` = 9. Time-like
+and diagonal edges reach the next round, which makes 41 cross-round edges
+per tile at 7 by 7.
 
 The code distance is the smaller of the two patch dimensions. A 9 by 9
-patch corrects any four faults in the window, and a 9 by 7 patch corrects
-any three faults along its shorter dimension. The size in use and the cell
-counts that chose it are recorded in the run records.
+patch corrects any four faults in the window, and the 7 by 7 patch in use
+corrects any three. A 9 by 7 or 7 by 9 patch corrects any three faults
+along its shorter dimension.
+
+Cells of the tile
+~~~~~~~~~~~~~~~~~
+
+The cell counts below are taken from the build of commit 568976c, in the
+synthesized netlist and in the final routed netlist of each level.
+Taps, end caps, fill and decap are left out, and so are the macros (the
+monitor, the tiles and the SRAMs). Flip-flops and clock gates keep their
+RTL instance names through layout, so they are counted by name and grouped
+by module instance. The synthesized netlist leaves its logic cells
+unnamed, so each one is counted with the group whose register inputs it
+reaches first through logic. The adder and compare of an edge check
+therefore count with the edge element, and the choice of an absorption
+candidate with the vertex element.
+
+=============================== ====== ========== ======= ======== =======
+Part                            Number Flip-flops Clock   Logic    Cells
+                                       each       gates   cells    in all
+                                                  each    each
+=============================== ====== ========== ======= ======== =======
+Vertex element (``u_vertex``)   24     114        2       293      9,822
+Edge element (``u_edge``)       84     19 or 17   0       133      12,728
+Node (``u_tile_node``)          1      509        0       6,527    7,036
+Links (``u_link``)              1      1,050      4       1,138    2,192
+Ring stages                     85     8          0       16 in    696
+                                                          all
+Resets, index and weight gates  1      15         8       29       52
+Tile                                   6,570      60      25,896   32,526
+=============================== ====== ========== ======= ======== =======
+
+A vertex element holds its defect flag, the 12-bit grown value and its
+8-bit saturated copy, the speed (2 bits), the node and owner pointers (10
+and 9), the parent edge (8) and two 32-bit records, each record behind its
+own clock gate. An edge element holds half its weight (7 bits), its step
+limit (8), the selected flag, two absorption flags and its flip bit. The
+eight boundary edges have no far vertex and no absorption flags, so they
+hold 17. The links hold the node and owner pointers of both neighbours
+(912 flip-flops), the outgoing pointers (114) and the trace tokens. The
+ring has the monitor stage and one stage per edge. The last row holds the
+registered resets and tile index, the frozen flag's synchronizer, the
+loaded flags, the six weight clock gates and the two ring clock gates.
+The final netlist holds the same 6,570 flip-flops under the same names.
+
+Cells added in layout
+~~~~~~~~~~~~~~~~~~~~~
+
+Layout adds cells that synthesis does not count. They are told apart in
+the final netlist by the names that layout gives them, and the stage logs
+give the same counts of hold, port and clock tree buffers. The block
+column counts eight tiles and the top.
+
+=============================== ========= ========= ===========
+Part                            Tile      Top       Block
+=============================== ========= ========= ===========
+Synthesized                     32,526    16,443    276,651
+Added by scan                   159       200       1,472
+Hold buffers                    3,677     2,459     31,875
+Port buffers                    1,252     282       10,298
+Clock tree                      463       255       3,959
+Repair                          2,068     5,016     21,560
+Placed                          40,145    24,655    345,815
+=============================== ========= ========= ===========
+
+Scan adds no flip-flop. Each flip-flop is replaced by the kit's scan
+flip-flop under its own name, one for one. That cell holds its own
+multiplexer and every chain has one clock, so no multiplexer or lockup
+latch is added. The top's six reset synchronizer flip-flops stay plain.
+Scan adds an inverter at the end of each chain of odd length (2 in the
+tile, 5 at the top) and the buffer tree of ``scan_en``. The stitching
+script builds that tree with 304 buffers in the tile and 165 at the top,
+and the design repair of global placement builds it again, which leaves
+157 and 195 buffers in the final netlists. The swap costs area rather
+than cells (Top floorplan, Tile utilization).
+
+Hold buffers (``hold*``) are added after the clock tree, on the global
+routes and on the routed layout, 2,110, 1,105 and 462 in the tile and
+1,562, 759 and 138 at the top. In the tile 2,442 of them sit on scan
+links, between one flip-flop's output and the next one's scan input, and
+1,159 ahead of data inputs. At the top 442 sit on scan links and 252
+ahead of SRAM inputs.
+
+Port buffers (``input*`` and ``output*``) put one buffer on each signal
+port, 617 inputs and 635 outputs of the tile and 97 and 185 of the top.
+The clock tree (``clkbuf*``) has 427 buffers on ``core_clk`` and 34 on
+``ring_clk`` in the tile, with 2 leaf buffers behind clock gates. The top
+has 197 and 50, and a delay buffer on each of the eight tile clock pins
+that meets the tiles' port registers with the spine's.
+
+Repair is the rest. In the tile it leaves 2,059 buffers and inverters
+(``rebuffer*``), about half of them on nets from the vertex state and
+from the node's command registers that fan out to many elements, one slew
+buffer, and 648 cells of rebuilt logic (``remap*``) in place of 640
+synthesized cells. At the top it leaves 4,967 buffers and inverters, 51 slew buffers
+and 37 tie cells, and 299 rebuilt cells in place of 338.
+
+=============================== ========= =========
+Cells after stage               Tile      Top
+=============================== ========= =========
+Synthesis                       32,526    16,443
+Global placement                34,746    21,423
+Detailed placement              34,750    21,729
+Clock tree                      38,563    23,743
+Global routes                   39,683    24,516
+Routed                          40,145    24,655
+=============================== ========= =========
+
+The synthesis reports (32,527 and 16,454 cells) and the stage reports
+(``*_timing.rpt``) count one more cell in the tile and eleven more at the
+top, because they include the macros. The tile adds its
+port buffers with the clock tree, and the top adds its own at detailed
+placement.
+
+The top grows by 8,212 cells from synthesis to the routed layout, or 50%
+(the build of commit 4bd2cef in run T02 placed 24,811). Most of that comes
+from the design repair inside timing-driven global placement, which
+mends slew, capacitance, fanout and wire length and adds 5,014 buffers
+and inverters before any other step. Of those left in the final netlist,
+2,761 are repeaters on the two wrap links, whose 525 signals each run
+over an end of the die (``u_tile3`` to ``u_tile4`` and ``u_tile7`` to
+``u_tile0``). Another 531 sit on the reduction wires from the tiles to
+the spine, 273 on the broadcast to the tiles and about 1,100 in the
+spine's own logic. Hold repair adds the next 2,459.
+
+=============================== ========= =========
+Top unit                        Flip-     Cells
+                                flops
+=============================== ========= =========
+Controller (``u_ctrl``)         2,594     12,887
+Committer (``u_committer``)     416       1,474
+Reduction (``u_reduce``)        301       1,090
+Broadcast (``u_bcast``)         146       374
+Ingress (``u_ingress``)         117       354
+Loader (``u_loader``)           69        213
+Ring control (``u_ring_ctrl``)  9         28
+Synchronizers and ties          9         23
+Top                             3,661     16,443
+=============================== ========= =========
+
+The broadcast's cells include the inverters that drive the tiles' ``bc_*``
+inputs from its registers, and the committer's include its clock gate.
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate was 25,000 cells per tile and 14,000 at the top, about
+214,000 placed cells in all. The plan derived from the parts above is:
+
+=============================== ========= ========= ===========
+Figure                          Tile      Top       Block
+=============================== ========= ========= ===========
+Synthesized                     32,500    16,400    276,700
+Added in layout                 23.4%     49.9%     25.0%
+Placed                          40,100    24,700    346,000
+First estimate                  25,000    14,000    214,000
+=============================== ========= ========= ===========
+
+In the tile the 24 vertex and 84 edge elements make 22,550 of the 32,526
+synthesized cells. Layout adds 11.3% for hold, 6.4% for repair, 3.8% for
+port buffers and 1.9% for the clock tree and scan. The controller makes
+78% of the top's own logic, and layout adds 30.5% for repair, 15.0% for
+hold and 4.5% for port buffers, the clock tree and scan. The block
+therefore places about 346,000 cells, 1.62 times the first estimate. The
+plan follows the design as it is built, and no logic is added or removed
+to meet it. ``make check-targets`` still reports the total against
+214,000, and ``signoff/pending`` lists the difference.
+
+In area, the tile's synthesized cells fill 54.4% of its core beside the
+monitor keep-out, which is the figure that the floorplan target of 54% is
+held to, and its routed cells fill 67.4% of the whole core (Top
+floorplan, Tile utilization).
 
 Clocks, modes and resets
 ------------------------
@@ -185,5 +364,75 @@ The static drop limit is 3% per rail at 1.25 times the peak workload's
 power. Because the drop scales with current, that is 2.4% at the
 workload's own power, which sign-off uses. It is split as 2.1% for the
 top, from the bumps to the tile pins, and 0.3% inside the tile. Each SRAM
-counts 4 mW. The peak workload marks every other vertex of the window as a
-defect, so every vertex and edge element is active on every iteration.
+counts 4 mW.
+
+The peak workload is the case ``workload`` in ``tests/cases``, which
+``workload_case()`` in ``model/make_cases.py`` writes from the reference
+model. It is one stream of 16 rounds in which vertex ``v`` of round ``r`` is
+a defect when ``v + r`` is even, so every other vertex of the window is a
+defect (12 of 24 in each round, 96 in a window). Every edge keeps the
+default weight of 2. The bench decodes it in ``+test=workload``.
+
+Power window
+~~~~~~~~~~~~
+
+Sign-off takes power from ``+test=workload +short`` and averages it over a
+window that the run prints. ``FIGURE peak_start_ns`` is the edge that takes
+the window's eighth beat, and ``FIGURE peak_end_ns`` comes 400 core cycles
+later. At the 1.0 ns period the window runs from 209 ns to 609 ns. The run
+goes on to 2,000 cycles, so its checks are those of a longer decode.
+
+The window holds the whole burst of activity of the decode. The tiles load
+their rounds, the controller clears the duals, and in the first step, of 1,
+every defect grows. After that step every edge from a defect to a free
+vertex is tight, and the decode of the window continues for about 38,600
+cycles with one conflict resolved per iteration at a step of 0.
+Each later slide of the full run repeats this pattern from its own clear. The
+peak workload therefore does not keep every element active on every
+iteration, and the window is placed on the part of the decode where it comes
+closest.
+
+The activity below was measured on the RTL. An iteration runs from one grow
+command to the next. A vertex element has changed when its grown value,
+speed, node, owner, parent edge or defect flag changed during the
+iteration, and an edge element when its step limit, selected flag,
+absorption flags or flip bit did. The counts are over all eight tiles
+(192 vertex and 672 edge elements).
+
+=========================== ========== ========= =========== ===========
+Part of the window          Time (ns)  Step      Vertex      Edge
+=========================== ========== ========= =========== ===========
+loads of the eight rounds   216 to 226           6.3% a load 0
+clear of the duals          238                  50.0%       62.5%
+iteration 0                 244        0         0           4.2%
+iteration 1                 255        1         50.0%       79.2%
+iterations 2 to 9           266 to 574 0         0 to 2.1%   0 to 1.8%
+=========================== ========== ========= =========== ===========
+
+In iteration 1 the 50.0% of vertex elements that change are exactly the 96
+defects, whose duals grow. Over the whole window 0.39% of vertex-cycles and
+0.41% of edge-cycles carry a change, against 0.02% of each in the 1,600
+cycles after it.
+
+The probe ``tb/probe/qdec_activity_probe.sv`` gives these figures. It is
+bound into every tile by ``tb/probe/qdec_activity_bind.sv`` and is never
+part of the sign-off bench, which reads no internal signal. To repeat the
+measurement, run from the project root::
+
+    tb/probe/run_activity_probe.sh
+
+It builds the bench with the probe, runs ``+test=workload +short`` and
+prints every iteration inside the window with a summary.
+
+Replaying the workload on a netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To get activity for a power analysis of a netlist, build the bench
+(``tb/qdec_tb_pkg.sv`` and ``tb/qdec_tb.sv``) with the netlist in place of
+the RTL, the kit's cell models and the macro models of ``tb/models``. Run
+it with ``+test=workload +short +period_ns=1``, read the two ``FIGURE``
+lines from its log, and record the switching activity of ``dut`` (VCD or
+SAIF) from ``peak_start_ns`` to ``peak_end_ns`` with the simulator's own
+dump controls. The run must end with ``BENCH PASS``. The window is set by
+edges at the ports, so it falls on the same cycles in a netlist as in the
+RTL.
