@@ -13,7 +13,12 @@ west end, so every link between neighbouring rounds is short.
 The flow scripts in ``flow/top`` take every size from the views they read
 (the tile's abstract, the SRAMs' LEF and the technology's pitches), so the
 floorplan follows the tile when its size changes. Figures below are those
-of the 7 by 7 tile at its first placement, 103.36 by 86.40 um.
+of the 7 by 7 tile at its first placement, 103.36 by 86.40 um. The fixed
+outline of the routed tile is 104.706 by 87.75 um. The scripts read it
+from the abstract, and the routed top keeps the 500 by 250 um die, with
+8 um channels, which the targets check measures on the final layout. The
+end columns are then 2.7 um narrower than the table gives, which the
+SRAMs at the row ends still fit, as the routed top shows.
 
 Arrangement
 -----------

@@ -320,8 +320,8 @@ Weight ring and monitor
 The weight ring is a daisy chain of 8-bit stages in the ``ring_clk``
 domain. It runs from ``ring_in`` through ``u_tile0`` to ``u_tile7`` and
 back to ``ring_out``. Each tile segment has one monitor stage and one
-stage per edge, in edge order, 145 stages per tile at 9 by 9. You shift a
-full set of weights in with ``ring_shift`` and raise ``ring_apply``. The
+stage per edge, in edge order, 85 stages per tile at 7 by 7 (145 at 9 by
+9). You shift a full set of weights in with ``ring_shift`` and raise ``ring_apply``. The
 working weights change at the next slide boundary, and ``ring_done`` then
 rises. ``ring_capture`` loads each tile's monitor code into its monitor
 stage so that you can shift the codes out.
