@@ -378,9 +378,10 @@ Power window
 
 Sign-off takes power from ``+test=workload +short`` and averages it over a
 window that the run prints. ``FIGURE peak_start_ns`` is the edge that takes
-the window's eighth beat, and ``FIGURE peak_end_ns`` comes 400 core cycles
-later. At the 1.0 ns period the window runs from 209 ns to 609 ns. The run
-goes on to 2,000 cycles, so its checks are those of a longer decode.
+the first window's eighth beat, and ``FIGURE peak_end_ns`` comes 400 core
+cycles later, where the short run ends. At the 1.0 ns period the window runs
+from 209 ns to 609 ns. The full run (``+test=workload``) prints the same
+window and then decodes the whole burst.
 
 The window holds the whole burst of activity of the decode. The tiles load
 their rounds, the controller clears the duals, and in the first step, of 1,
@@ -392,10 +393,10 @@ peak workload therefore does not keep every element active on every
 iteration, and the window is placed on the part of the decode where it comes
 closest.
 
-The activity below was measured on the RTL. An iteration runs from one grow
-command to the next. A vertex element has changed when its grown value,
-speed, node, owner, parent edge or defect flag changed during the
-iteration, and an edge element when its step limit, selected flag,
+The activity below was measured on the RTL in the short run. An iteration
+runs from one grow command to the next. A vertex element has changed when
+its grown value, speed, node, owner, parent edge or defect flag changed
+during the iteration, and an edge element when its step limit, selected flag,
 absorption flags or flip bit did. The counts are over all eight tiles
 (192 vertex and 672 edge elements).
 
@@ -411,8 +412,8 @@ iterations 2 to 9           266 to 574 0         0 to 2.1%   0 to 1.8%
 
 In iteration 1 the 50.0% of vertex elements that change are exactly the 96
 defects, whose duals grow. Over the whole window 0.39% of vertex-cycles and
-0.41% of edge-cycles carry a change, against 0.02% of each in the 1,600
-cycles after it.
+0.41% of edge-cycles carry a change. Over the 106,400 cycles of the full run
+after the window, the figures are 0.03% and 0.02%.
 
 The probe ``tb/probe/qdec_activity_probe.sv`` gives these figures. It is
 bound into every tile by ``tb/probe/qdec_activity_bind.sv`` and is never
@@ -422,7 +423,8 @@ measurement, run from the project root::
     tb/probe/run_activity_probe.sh
 
 It builds the bench with the probe, runs ``+test=workload +short`` and
-prints every iteration inside the window with a summary.
+prints every iteration inside the window with a summary. Give it
+``+test=workload`` to measure the full run.
 
 Replaying the workload on a netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

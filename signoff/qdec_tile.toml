@@ -133,3 +133,8 @@ scheme = "qualified"
 from = ["*u_ring_stage.q*"]
 to = ["*u_edge.weight_half*"]
 reason = "the working weights load through clock gates that open only while u_frozen_sync reads the ring frozen, and a frozen ring does not shift"
+
+# Power over the decode of the peak burst, which the workload run marks
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -967,23 +967,36 @@ module qdec_tb;
     return beats.size();
   endfunction
 
-  // Decode the peak burst. A short run stops after a fixed number of cycles
-  // of its first window, whose whole decode takes tens of thousands of cycles.
+  // Mark the power window. It opens at the edge that takes the first
+  // window's last beat, so it holds the loads, the clear and the first step,
+  // in which every defect grows, and it closes once the decode has settled
+  // into one conflict at a time.
+  task automatic peak_window();
+    while (accept_count < WINDOW_ROUNDS && !abort_run) begin
+      core_cycles(1);
+    end
+    $display("phase: peak burst window taken at cycle %0d", core_cycle);
+    $display("FIGURE peak_start_ns %0d", longint'($realtime));
+    core_cycles(SHORT_WORKLOAD_CYCLES);
+    $display("FIGURE peak_end_ns %0d", longint'($realtime));
+  endtask
+
+  // Decode the peak burst. A short run is the power window of its first
+  // window alone, whose whole decode takes tens of thousands of cycles.
   task automatic test_workload();
     power_on();
     if (!load_case("workload", case_beats, case_words)) begin
       return;
     end
     if (!short_run) begin
+      fork
+        peak_window();
+      join_none
       run_session("workload", case_beats, case_words);
       return;
     end
     session_start(case_beats, case_words, WINDOW_ROUNDS, 1'b0);
-    while (accept_count < WINDOW_ROUNDS && !abort_run) begin
-      core_cycles(1);
-    end
-    $display("phase: peak burst window taken at cycle %0d", core_cycle);
-    core_cycles(SHORT_WORKLOAD_CYCLES);
+    peak_window();
     $display("phase: peak burst decoded for %0d cycles, %0d words taken", SHORT_WORKLOAD_CYCLES, word_count);
   endtask
 

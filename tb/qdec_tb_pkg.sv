@@ -35,7 +35,7 @@ package qdec_tb_pkg;
   endfunction
 
   // Directed cases of the model, decoded in this order
-  localparam int DIRECTED_CASES = 22;
+  localparam int DIRECTED_CASES = 23;
 
   function automatic string directed_case(int index);
     case (index)
@@ -57,9 +57,10 @@ package qdec_tb_pkg;
       15: return "bench_limits";
       16: return "bench_placed";
       17: return "bench_groups";
-      18: return "bench_random_542";
-      19: return "bench_random_592";
-      20: return "bench_random_1224";
+      18: return "bench_edges";
+      19: return "bench_random_542";
+      20: return "bench_random_592";
+      21: return "bench_random_1224";
       default: return "bench_random_1649";
     endcase
   endfunction
@@ -69,7 +70,7 @@ package qdec_tb_pkg;
   function automatic bit short_directed(int index);
     case (directed_case(index))
       "directed_line", "directed_absorb_chain": return 1'b1;
-      "bench_limits", "bench_placed", "bench_groups": return 1'b1;
+      "bench_limits", "bench_placed", "bench_groups", "bench_edges": return 1'b1;
       "bench_random_542", "bench_random_592", "bench_random_1224", "bench_random_1649": return 1'b1;
       default: return 1'b0;
     endcase
@@ -90,7 +91,7 @@ package qdec_tb_pkg;
   // Strength of a short run
   localparam int SHORT_ROUNDS = 16;
   localparam int SHORT_CORR_LOW = 500;
-  localparam int SHORT_WORKLOAD_CYCLES = 2000;
+  localparam int SHORT_WORKLOAD_CYCLES = 400;
   localparam int SHORT_SWEEP_STEP = 5;
 
   // Watchdog of a dense window, whose decode takes up to a few hundred thousand cycles
