@@ -23,6 +23,11 @@ R05    4bd2cef  tile      sign-off     +28.1     0         9.3    0          0  
 T02    4bd2cef  top       placement    +101.0    0         --     --         --      79,006
 T02    4bd2cef  top       routed       +1.3      0         9.5    0          0       79,293
 T02    4bd2cef  top       sign-off     +69.9     0         9.2    0          0       79,293
+T03    b6f04bc  top       routed       +3.1      0         9.4    0          0       79,280
+T03    4d41362  top       sign-off     +70.8     0         9.2    0          0       79,280
+R06    902c222  tile      sign-off     +28.1     0         9.3    0          0       5,913
+T04    902c222  top       sign-off     +70.8     0         9.2    0          0       79,280
+V01    902c222  both      release      +28.1     0         9.2    0          0       --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -43,3 +48,13 @@ R04, R05 and T02). Top areas are the design area of the spine with the
 tiles' and SRAMs' footprints, as the router reports it; the tile's
 sign-off area is its cell area. T02's routed setup figure is the router's
 and includes the reset bypasses, which mode func does not time.
+
+T03 is the series of top rebuilds that brought the tiles' port registers
+to the spine's clock, and the top's power and IR drop with its tiles
+counted (record T03); its sign-off row is a whole run that failed only
+``levels`` and ``record``, because it read a tile run that had not
+recorded the new figures. R06 and T04 are the whole sign-off runs of
+``make signoff`` on a clean checkout of the release commit, both SIGNOFF
+PASS, and V01 the release runs on that build (records R06, T04 and V01).
+V01's setup column gives the tile's and its hold the worse of the two
+levels.
