@@ -210,6 +210,25 @@ power, which is 2.4% at the workload's own power. The block shares it as
 each tile. Each SRAM counts 4 mW. The limit counts from the feed points,
 so the drop in your package and bumps comes on top of it.
 
+The peak workload is the case ``workload`` of ``tests/cases``, written by
+the reference model (``workload_case()`` in ``model/make_cases.py``): a
+burst in which every other vertex of the window is a defect. The
+testbench plays it in ``+test=workload +short`` and prints
+``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around the first 400
+cycles of its decode, which the power runs of both levels average over.
+To get activity for your own power analysis, run the bench on the netlist
+with those plusargs and record switching activity between the two times,
+as the Power section of the specification describes.
+
+At that power, release 1.0 reads a static drop of 2.004% on VDD and 2.021%
+on VSS at the top (85.2 mW with its eight tiles) and 0.152% and 0.246%
+inside a tile (7.12 mW). ``make ir-maps`` draws the drop of each rail and
+level at 1.25 times that power, with the feed points and the worst point
+marked, and writes the table ``doc/ir_drop.rst``. The two levels' drops
+add at each tile's supply pins, and the worst combined drop at 1.25 times
+is 1.484% on VDD and 1.294% on VSS, against 3%. The figures rest on the
+typical-only SRAM models and are estimates to that extent.
+
 Layers
 ------
 
@@ -438,11 +457,9 @@ What is still open is listed in the sign-off pending list
 current ones, and this summary is only their state when this guide was
 written:
 
-* the clock arrival between the spine registers and the tiles' port
-  registers misses the specification's 20 ps, although timing across the
-  boundary passes in flat timing,
-* the block has about 1.6 times the planned number of placed cells,
-* the testbench's sign-off list runs longer than its time budget,
+* the block has about 1.6 times the requirements' estimate of placed
+  cells (345,815 against about 214,000), which the Sizes chapter of the
+  specification derives from its parts,
 * a few mutants of the tile and the top survive the sign-off test list,
   each with its cause and the test that would catch it.
 
