@@ -15,7 +15,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 
-.PHONY: signoff signoff-top own-checks
+.PHONY: signoff signoff-top own-checks packages
 .PHONY: all kit synth floorplan global place cts route gds views signoff-tile equiv early early-tile early-top \
   check-floorplan test function ci tools-check clean FORCE
 all: place
@@ -381,7 +381,7 @@ OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets ir-ma
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
-signoff:
+signoff: packages
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
@@ -390,8 +390,12 @@ signoff:
 	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI
-ci:
+ci: packages
 	$(MAKE) -k function global equiv place early-tile early-top check-floorplan
+
+# Install the Debian packages that the build uses
+packages:
+	PYTHON=$(PYTHON) scripts/install_packages.sh
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/kit $(BUILD)/handoff
