@@ -61,6 +61,7 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix /session.log,$(FLAT_SESSIONS)))
 # Targets from the specification, with the skew taken from the flat run
 CHECK_TARGET_ARGS = --tile-def $(CHECK_TILE)/final.def --top-def $(CHECK_TOP)/final.def \
   --tile-synth $(CHECK_TILE)/synth/qdec_tile.v --tile-lef $(CHECK_TILE)/qdec_tile.lef \
+  --tile-netlist $(CHECK_TILE)/final.v --top-netlist $(CHECK_TOP)/final.v --top-synth $(CHECK_TOP)/synth/qdec_top.v \
   --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef views/tile_monitor.lef --record $(CHECK_TILE)/floorplan.json \
   --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF)

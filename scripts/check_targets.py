@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cell_census  # noqa: E402
 import ir_map  # noqa: E402
 
 SLVT_SHARE_LIMIT = 0.35
@@ -18,6 +19,13 @@ ASPECT_TOLERANCE = 0.02
 CHANNEL_LIMIT_UM = 10.0
 PORT_SKEW_LIMIT_PS = 20.0
 PLANNED_CELLS = 214000
+TILE_PLACED_LIMIT = 37500
+TILE_SCAN_LINK_HOLD_LIMIT = 600
+TILE_REPAIR_LIMIT = 1200
+TOP_PLACED_LIMIT = 23000
+TILE_POWER_LIMIT_MW = 6.4
+TILE_MACROS = ("tile_monitor",)
+TOP_MACROS = ("qdec_tile", "fakeram_256x64", "fakeram7_128x64", "fakeram_256x128")
 TILES = 8
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)$")
@@ -131,6 +139,9 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-synth", required=True)
     parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--tile-netlist", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-synth", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--record", required=True)
     parser.add_argument("--flat", action="append", default=[])
@@ -140,7 +151,8 @@ def main():
     args = parser.parse_args()
     report = Report()
 
-    inputs = [args.tile_def, args.top_def, args.tile_synth, args.tile_lef, args.record] + args.lef + args.flat
+    inputs = [args.tile_def, args.top_def, args.tile_synth, args.tile_lef, args.record, args.tile_netlist,
+              args.top_netlist, args.top_synth] + args.lef + args.flat
     for run in (args.tile_signoff, args.top_signoff):
         inputs += [f"{run}/report.json"] + [f"{run}/ir/{rail}.voltage.csv" for rail in ir_map.RAILS]
     inputs.append(f"{args.top_signoff}/power/instances.tsv")
@@ -172,6 +184,10 @@ def main():
     # Total placed cells against the plan, which states no tolerance
     report.note(f"placed cells {logic} ({len(tiles)} x {tile_counts['logic']} in tiles, {top_counts['logic']} at the "
                 f"top), {logic / PLANNED_CELLS:.2f} times the planned {PLANNED_CELLS}; the documents give no tolerance")
+
+    # Cells added in layout, and the tile's power, against the targets of release 1.1
+    print("check_targets: cells added in layout")
+    check_census(report, args)
 
     # Tile utilization and aspect ratio
     print("check_targets: tile floorplan")
@@ -267,6 +283,44 @@ def main():
     check_combined_drop(report, args.tile_signoff, args.top_signoff, args.top_def, args.tile_lef)
 
     return finish(report, args.out)
+
+
+def check_census(report, args):
+    levels = (("tile", args.tile_netlist, "qdec_tile", args.tile_synth, TILE_MACROS),
+              ("top", args.top_netlist, "qdec_top", args.top_synth, TOP_MACROS))
+    figures = {}
+    for level, netlist, module, synth, macros in levels:
+        try:
+            instances = cell_census.read_netlist(netlist, module)
+            synthesized = cell_census.count_synthesized(synth, module, set(macros))
+            figures[level] = cell_census.census(instances, synthesized, set(macros))
+        except cell_census.NetlistError as error:
+            report.expect(False, f"{level} netlist census: {error}")
+            return
+        counts = figures[level]
+        report.note(f"{level}: {counts['placed']} placed = {counts['synthesized']} synthesized + {counts['scan']} scan + "
+                    f"{counts['hold']} hold ({counts['hold_scan_link']} on scan links, {counts['hold_scan_input']} "
+                    f"after scan inputs, {counts['hold_data']} on data) + {counts['port']} port + "
+                    f"{counts['clock_tree']} clock tree + {counts['repair']} repair")
+    tile, top = figures["tile"], figures["top"]
+    report.expect(tile["placed"] <= TILE_PLACED_LIMIT,
+                  f"tile placed cells {tile['placed']} (at most {TILE_PLACED_LIMIT})")
+    report.expect(tile["hold_scan_link"] <= TILE_SCAN_LINK_HOLD_LIMIT,
+                  f"tile hold buffers on scan links {tile['hold_scan_link']} (at most {TILE_SCAN_LINK_HOLD_LIMIT})")
+    report.expect(tile["repair"] <= TILE_REPAIR_LIMIT,
+                  f"tile repair cells {tile['repair']} (at most {TILE_REPAIR_LIMIT})")
+    report.expect(top["placed"] <= TOP_PLACED_LIMIT,
+                  f"top's own placed cells {top['placed']} (at most {TOP_PLACED_LIMIT})")
+    try:
+        power = json.loads(Path(f"{args.tile_signoff}/report.json").read_text())["figures"]
+        tile_mw = float(power["power_mw"])
+        split = {name: float(power[f"{name}_power_mw"]) for name in ("clock", "sequential", "combinational")}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        report.expect(False, f"tile power from its sign-off run: {error!r}")
+        return
+    report.expect(tile_mw <= TILE_POWER_LIMIT_MW,
+                  f"tile power {tile_mw:.3f} mW at the peak window (at most {TILE_POWER_LIMIT_MW}), clock "
+                  f"{split['clock']:.3f}, registers {split['sequential']:.3f}, logic {split['combinational']:.3f}")
 
 
 def check_combined_drop(report, tile_signoff, top_signoff, top_def, tile_lef):
