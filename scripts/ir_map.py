@@ -432,6 +432,25 @@ def write_table(out, data, shares, revision):
                      f"the tile's own run. The top's figures then leave out the current that the tiles draw through "
                      f"the top's grid, so they are too low, and the results that rest on them are open.")
 
+    # Headroom of the grid against the tiles' power
+    headroom_rows = []
+    for rail in RAILS:
+        points = [("top's own cells", top["rails"][rail]["worst"][3], top["rails"][rail]["worst"][0]),
+                  ("tile at its pins", combined[rail]["drop"], f"{combined[rail]['tile']}, top plus tile"),
+                  ("tile alone", tile["rails"][rail]["worst"][3], tile["rails"][rail]["worst"][0])]
+        level, drop, point = max(points, key=lambda entry: entry[1])
+        factor = (LIMIT_PCT / 100.0 * SUPPLY_V) / (drop * SCALE)
+        headroom_rows.append((rail, f"{millivolts(drop * SCALE)}", f"{level}: {point}", f"{factor:.3f}",
+                              f"{tile['power_mw'] * factor:.2f}", f"{tile['power_mw']:.3f}"))
+    for level, run, share in (("tile", tile, shares["tile"]), ("top", top, shares["top"])):
+        for rail in RAILS:
+            drop = run["rails"][rail]["worst"][3]
+            factor = (share / 100.0 * SUPPLY_V) / drop
+            headroom_rows.append((rail, f"{millivolts(drop)} at 1x", f"{level}'s share of {share:g} % at 1x",
+                                  f"{factor:.3f}", f"{tile['power_mw'] * factor:.2f}", f"{tile['power_mw']:.3f}"))
+    headroom_table = grid_table(("Rail", "Worst drop", "Bound by", "Factor", "Largest tile power (mW)",
+                                 "Measured peak (mW)"), headroom_rows)
+
     methods = sorted({method for rail in RAILS for method in combined[rail]["methods"]})
     method_text = {
         "pins": "The top's drop at a tile is read from the node of that tile instance's supply terminal in the "
@@ -469,6 +488,17 @@ def write_table(out, data, shares, revision):
             drop alone, which sign-off holds to the top's share."""),
         tiles_table,
         paragraph(tile_text),
+        "Grid headroom\n-------------",
+        paragraph(f"""The peak window holds the workload's busiest stretch, but the requirements' peak has every
+            vertex and edge element active on every iteration, which no decode of the workload reaches (see the
+            specification's Power window section). The table gives, for each rail, how far the tiles' power can
+            rise before the rail misses its limit, first the {LIMIT_PCT:g} % at {SCALE:g} times anywhere in the
+            block and then each level's share at 1x. Static drop is linear in the currents and no current lowers
+            another node's drop, so raising only the tiles' power by a factor raises no drop by more than that
+            factor. The largest tile power is the measured peak times the factor, and it is a lower bound. The
+            grid is the one that release 1.0 signed off. A lower tile power is kept as margin and not spent on a
+            thinner grid."""),
+        headroom_table,
         "Maps\n----",
         paragraph(f"""Each map shows the worst drop at {SCALE:g} times the power in each square of 1 um (tile) or
             2 um (top), with the rail's feed points and its worst point marked. A grey square holds no node of
