@@ -182,7 +182,8 @@ $(TILE)/port_clock.txt: $(TILE)/final.odb $(TILE)/final.spef flow/tile/port_cloc
 
 # Whole sign-off of the tile
 signoff-tile: $(TILE)/qdec_tile.gds $(TILE)/final.def views
-	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/qdec_tile
+	scripts/load_log.sh $(BUILD)/signoff/qdec_tile.load \
+	  $(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/qdec_tile
 
 # Equivalence of the stitched netlist with the RTL
 $(TILE)/equiv.inputs: $(TILE)/global.odb tools/equiv.sh FORCE
@@ -330,7 +331,8 @@ $(TOP)/qdec_top.gds: $(TOP)/final.def $(TILE_VIEWS)/qdec_tile.gds flow/common/gd
 
 # Whole sign-off of the top, after the tile's
 signoff-top: $(TOP)/qdec_top.gds $(TOP)/final.def
-	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/qdec_top
+	scripts/load_log.sh $(BUILD)/signoff/qdec_top.load \
+	  $(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/qdec_top
 
 # Pictures of the placed and routed top
 $(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
