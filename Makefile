@@ -15,7 +15,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 
-.PHONY: signoff signoff-top own-checks packages
+.PHONY: signoff signoff-top own-checks packages ci-layout
 .PHONY: all kit synth floorplan global place cts route gds views signoff-tile equiv early early-tile early-top \
   check-floorplan test function ci tools-check clean FORCE
 all: place
@@ -393,7 +393,11 @@ signoff: packages
 
 # Every step runs, so that one report shows all failures; any of them fails CI
 ci: packages
-	$(MAKE) -k function global equiv place early-tile early-top check-floorplan
+	$(MAKE) -k -j 2 function ci-layout
+
+# The layout part of CI, which runs beside the simulations
+ci-layout:
+	$(MAKE) -k global equiv place early-tile early-top check-floorplan
 
 # Install the Debian packages that the build uses
 packages:
