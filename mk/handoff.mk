@@ -10,7 +10,7 @@ ROUTED_TILE := $(BUILD)/tile
 ROUTED_TOP := $(BUILD)/top
 comma := ,
 
-.PHONY: handoff handoff-files handoff-selftest
+.PHONY: handoff handoff-files handoff-selftest handoff-check-lef
 
 # Files copied as they stand, each as TARGET:SOURCE
 HANDOFF_COPIES := \
@@ -98,6 +98,7 @@ handoff:
 	  $(addprefix --estimate ,$(HANDOFF_ESTIMATES)) \
 	  --database $(ROUTED_TILE)/final.odb --database $(ROUTED_TOP)/final.odb \
 	  --external /opt/signoff/sdc.tcl
+	$(MAKE) --no-print-directory -o $(ROUTED_TILE)/final.inputs -o $(ROUTED_TOP)/final.inputs handoff-check-lef
 
 # The manifest on bad folders, where it must fail for the reason given
 handoff-selftest:
@@ -130,3 +131,9 @@ handoff-selftest:
 	touch -d '2000-01-01' $$work/handoff/level/good.lef; \
 	fails "changed after it was written" --made $$work/handoff/level/good.lef $$work/source.lef; \
 	echo "selftest: PASS"
+
+# Every clock pin of a hand-off abstract must be USE CLOCK
+handoff-check-lef: $(HANDOFF)/qdec_tile/qdec_tile.lef $(HANDOFF)/qdec_top/qdec_top.lef
+	@$(PYTHON) scripts/check_lef_clocks.py \
+	  --view qdec_tile $(HANDOFF)/qdec_tile/qdec_tile.lef $(HANDOFF)/qdec_tile/qdec_tile_slow.lib \
+	  --view qdec_top $(HANDOFF)/qdec_top/qdec_top.lef $(HANDOFF)/qdec_top/qdec_top_slow.lib

@@ -22,5 +22,12 @@ write_timing_model -library_name qdec_tile_$corner -cell_name $design $build/${d
 # blocked over the whole die, since the top routes nothing across it below
 # M7. The M6 straps are the supply pins.
 if {$corner eq "slow"} {
+  # Mark the clock ports as clocks, as the timing view does
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      [$block findBTerm [get_full_name $port]] setSigType CLOCK
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }

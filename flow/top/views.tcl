@@ -23,5 +23,12 @@ write_timing_model -library_name qdec_top_$corner -cell_name $design $views/${de
 # blocked over the whole die, M8 and M9 included, since they carry the
 # bump straps. The M9 straps are the supply pins.
 if {$corner eq "slow"} {
+    # Mark the clock ports as clocks, as the timing view does
+    set block [ord::get_db_block]
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            [$block findBTerm [get_full_name $port]] setSigType CLOCK
+        }
+    }
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
