@@ -12,25 +12,24 @@ comma := ,
 
 .PHONY: handoff handoff-files handoff-selftest handoff-check-lef
 
-# Files copied as they stand, each as TARGET:SOURCE
+# Sign-off's own output of this build: its extraction and timing reports
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+# Files copied as they stand, each as TARGET:SOURCE. The parasitics are
+# sign-off's extraction, which the kit's single RC corner makes the same
+# file at every corner, so that a timer elsewhere sees the wires that
+# sign-off timed.
 HANDOFF_COPIES := \
+  $(HANDOFF)/qdec_tile/qdec_tile.spef:$(HANDOFF_SIGNOFF)/qdec_tile/parasitics/SS.spef \
+  $(HANDOFF)/qdec_top/qdec_top.spef:$(HANDOFF_SIGNOFF)/qdec_top/parasitics/SS.spef \
   $(HANDOFF)/qdec_tile/qdec_tile.gds:$(ROUTED_TILE)/qdec_tile.gds \
   $(HANDOFF)/qdec_tile/qdec_tile.lef:$(ROUTED_TILE)/qdec_tile.lef \
   $(HANDOFF)/qdec_tile/qdec_tile_slow.lib:$(ROUTED_TILE)/qdec_tile_slow.lib \
   $(HANDOFF)/qdec_tile/qdec_tile_typical.lib:$(ROUTED_TILE)/qdec_tile_typical.lib \
   $(HANDOFF)/qdec_tile/qdec_tile_fast.lib:$(ROUTED_TILE)/qdec_tile_fast.lib \
   $(HANDOFF)/qdec_tile/qdec_tile.v:$(ROUTED_TILE)/final.v \
-  $(HANDOFF)/qdec_tile/qdec_tile.spef:$(ROUTED_TILE)/final.spef \
-  $(HANDOFF)/qdec_tile/qdec_tile.func.sdc:constraints/qdec_tile.func.sdc \
-  $(HANDOFF)/qdec_tile/qdec_tile.shift.sdc:constraints/qdec_tile.shift.sdc \
-  $(HANDOFF)/qdec_tile/qdec_tile.common.sdc:constraints/qdec_tile.common.sdc \
-  $(HANDOFF)/qdec_tile/qdec_tile.view.sdc:constraints/qdec_tile.view.sdc \
   $(HANDOFF)/qdec_top/qdec_top.gds:$(ROUTED_TOP)/qdec_top.gds \
   $(HANDOFF)/qdec_top/qdec_top.v:$(ROUTED_TOP)/final.v \
-  $(HANDOFF)/qdec_top/qdec_top.spef:$(ROUTED_TOP)/final.spef \
-  $(HANDOFF)/qdec_top/qdec_top.func.sdc:constraints/qdec_top.func.sdc \
-  $(HANDOFF)/qdec_top/qdec_top.shift.sdc:constraints/qdec_top.shift.sdc \
-  $(HANDOFF)/qdec_top/qdec_top.view.sdc:constraints/qdec_top.view.sdc \
   $(HANDOFF)/tile_monitor/tile_monitor.lef:views/tile_monitor.lef \
   $(HANDOFF)/tile_monitor/tile_monitor_slow.lib:views/tile_monitor_slow.lib \
   $(HANDOFF)/tile_monitor/tile_monitor_typical.lib:views/tile_monitor_typical.lib \
@@ -71,7 +70,58 @@ $(HANDOFF)/qdec_top/qdec_top_typical.lib $(HANDOFF)/qdec_top/qdec_top_fast.lib: 
 $(HANDOFF)/qdec_top/qdec_top_fast.lib: \
   $(addprefix $(ROUTED_TOP)/sram/,fakeram_256x64_fast.lib fakeram7_128x64_fast.lib fakeram_256x128_fast.lib)
 
-HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff_target,$(copy))) $(TOP_VIEW_FILES)
+# Plain constraints, one file for each level, mode and corner. Each session
+# reads the routed layout with one corner's libraries, sources the flow's
+# constraints with the clock arrival helper, and writes them out again
+# with the reference pins that the helper chose at that corner.
+HANDOFF_LEVELS := qdec_tile qdec_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+handoff_kit_corner = $(call kit_corner,$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1)))))
+HANDOFF_SRAM_LIBS = $(addprefix $(KIT)/lib/NLDM/,fakeram_256x64.lib fakeram7_128x64.lib fakeram_256x128.lib)
+
+# Libraries and abstracts of each level, by corner. Sign-off reads its own
+# copies of the kit's register libraries, without the condition on the
+# clock gate's arcs. The helper chooses other pins in mode shift without
+# them, so both the writer and the check read the libraries that sign-off
+# read.
+handoff_signoff_libs = $(foreach lib,$(call handoff_kit_corner,$(2)), \
+  $(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/liberty$(KIT)/lib/NLDM/$(notdir $(lib))) $(lib)))
+handoff_libs_qdec_tile = $(call handoff_signoff_libs,qdec_tile,$(1)) views/tile_monitor_$(1).lib
+handoff_libs_qdec_top = $(call handoff_signoff_libs,qdec_top,$(1)) $(HANDOFF_SRAM_LIBS) \
+  $(HANDOFF)/qdec_tile/qdec_tile_$(1).lib views/tile_monitor_$(1).lib
+handoff_lefs_qdec_tile = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef views/tile_monitor.lef
+handoff_lefs_qdec_top = $(handoff_lefs_qdec_tile) $(addprefix $(KIT)/lef/,fakeram_256x64.lef fakeram7_128x64.lef \
+  fakeram_256x128.lef) $(ROUTED_TILE)/qdec_tile.lef
+handoff_routed_qdec_tile = $(ROUTED_TILE)
+handoff_routed_qdec_top = $(ROUTED_TOP)
+
+# $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: scripts/handoff_sdc.tcl constraints/$(1).$(2).sdc $(wildcard constraints/$(1).common.sdc) \
+    $(handoff_routed_$(1))/final.def $(HANDOFF)/$(1)/$(1).spef $(if $(filter qdec_top,$(1)),$(HANDOFF)/qdec_tile/qdec_tile_$(3).lib)
+	@echo "handoff: $(1) $(2) constraints, $(3) corner"
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@HANDOFF_DESIGN=$(1) HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_CORNER=$(3) HANDOFF_OUT=$$@ \
+	  HANDOFF_LEFS='$$(handoff_lefs_$(1))' HANDOFF_LIBS='$$(call handoff_libs_$(1),$(3))' \
+	  HANDOFF_DEF=$(handoff_routed_$(1))/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	  || { grep -v 'STA-1212' $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log | tail -20; exit 1; }
+	@grep 'reference' $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+# The routed layout, parasitics and flow constraints that a plain file came from
+handoff_sdc_level = $(firstword $(subst ., ,$(notdir $(1))))
+handoff_sdc_inputs = $(subst $(eval) ,$(comma),$(strip $(handoff_routed_$(call handoff_sdc_level,$(1)))/final.def \
+  $(HANDOFF)/$(call handoff_sdc_level,$(1))/$(call handoff_sdc_level,$(1)).spef \
+  constraints/$(call handoff_sdc_level,$(1)).$(word 2,$(subst ., ,$(notdir $(1)))).sdc))
+
+HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff_target,$(copy))) $(TOP_VIEW_FILES) $(HANDOFF_SDC_FILES)
 
 # The SRAMs have typical views only, so the top's slow and fast views are
 # estimates
@@ -89,6 +139,10 @@ handoff:
 	@for file in $(HANDOFF_ROUTED); do \
 	  test -s $$file || { echo "handoff: $$file is missing; build both levels first (make views top-gds)"; exit 1; }; \
 	done
+	@for level in $(HANDOFF_LEVELS); do \
+	  test -s $(HANDOFF_SIGNOFF)/$$level/parasitics/SS.spef || { echo "handoff: no sign-off extraction of $$level in $(HANDOFF_SIGNOFF); run its sign-off first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory kit
 	$(MAKE) --no-print-directory -o $(ROUTED_TILE)/final.inputs -o $(ROUTED_TOP)/final.inputs handoff-files
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) \
 	  $(foreach copy,$(HANDOFF_COPIES),--copy $(call handoff_target,$(copy)) $(call handoff_source,$(copy))) \
@@ -96,8 +150,8 @@ handoff:
 	  $(foreach corner,slow typical fast,--made $(HANDOFF)/qdec_top/qdec_top_$(corner).lib \
 	    $(ROUTED_TOP)/final.odb$(comma)$(ROUTED_TOP)/final.spef$(comma)$(ROUTED_TILE)/qdec_tile_$(corner).lib) \
 	  $(addprefix --estimate ,$(HANDOFF_ESTIMATES)) \
-	  --database $(ROUTED_TILE)/final.odb --database $(ROUTED_TOP)/final.odb \
-	  --external /opt/signoff/sdc.tcl
+	  $(foreach sdc,$(HANDOFF_SDC_FILES),--made $(sdc) $(call handoff_sdc_inputs,$(sdc))) \
+	  --database $(ROUTED_TILE)/final.odb --database $(ROUTED_TOP)/final.odb
 	$(MAKE) --no-print-directory -o $(ROUTED_TILE)/final.inputs -o $(ROUTED_TOP)/final.inputs handoff-check-lef
 
 # The manifest on bad folders, where it must fail for the reason given

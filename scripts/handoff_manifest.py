@@ -41,7 +41,7 @@ def git(*arguments):
 
 def describe(name):
     suffix = os.path.splitext(name)[1]
-    corner = re.search(r"_(slow|typical|fast)\.lib$", name)
+    corner = re.search(r"[_.](slow|typical|fast)\.(lib|sdc)$", name)
     if suffix == ".spef":
         corner = SPEF_CORNERS
     elif corner:
@@ -49,6 +49,19 @@ def describe(name):
     else:
         corner = ""
     return KINDS.get(suffix, "other"), corner
+
+
+def reference_pins(path):
+    """Clock and register pin of each '#   CLOCK PIN ARRIVAL ps' line in a constraints file's header."""
+    pins = {}
+    with open(path) as stream:
+        for line in stream:
+            if not line.startswith("#"):
+                break
+            found = re.match(r"#\s{3}(\S+) (\S+) [-0-9.]+ ps$", line.rstrip("\n"))
+            if found:
+                pins[found.group(1)] = found.group(2)
+    return pins
 
 
 def main():
@@ -123,6 +136,8 @@ def main():
         }
         if path in estimates:
             entry["estimate"] = "rests on the SRAMs' typical-only timing views"
+        if kind == "constraints":
+            entry["reference_pins"] = reference_pins(path)
         entries.append(entry)
         print(f"handoff: {relative:44s} {size:>12,d} bytes  {digest[:16]}")
 
