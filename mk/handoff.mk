@@ -10,7 +10,7 @@ ROUTED_TILE := $(BUILD)/tile
 ROUTED_TOP := $(BUILD)/top
 comma := ,
 
-.PHONY: handoff handoff-files handoff-selftest handoff-check-lef
+.PHONY: handoff handoff-files handoff-selftest
 
 # Sign-off's own output of this build: its extraction and timing reports
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -152,7 +152,7 @@ handoff:
 	  $(addprefix --estimate ,$(HANDOFF_ESTIMATES)) \
 	  $(foreach sdc,$(HANDOFF_SDC_FILES),--made $(sdc) $(call handoff_sdc_inputs,$(sdc))) \
 	  --database $(ROUTED_TILE)/final.odb --database $(ROUTED_TOP)/final.odb
-	$(MAKE) --no-print-directory -o $(ROUTED_TILE)/final.inputs -o $(ROUTED_TOP)/final.inputs handoff-check-lef
+	$(MAKE) --no-print-directory -o $(ROUTED_TILE)/final.inputs -o $(ROUTED_TOP)/final.inputs handoff-check
 
 # The manifest on bad folders, where it must fail for the reason given
 handoff-selftest:
@@ -186,8 +186,92 @@ handoff-selftest:
 	fails "changed after it was written" --made $$work/handoff/level/good.lef $$work/source.lef; \
 	echo "selftest: PASS"
 
+# Plain constraints against sign-off. A plain timer reads the hand-off
+# netlist, parasitics, one corner's libraries and a plain file, and every
+# endpoint's slack is compared with sign-off's session of the same mode
+# and corner in this build.
+HANDOFF_CHECK := $(BUILD)/checks/handoff
+HANDOFF_CHECK_CORNERS := slow typical fast
+handoff_signoff_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+
+# Both timers read the same netlist, parasitics and libraries, and the
+# files keep every value of the flow's constraints exactly, so only the
+# reference pins can differ. Worst slacks and each endpoint must agree
+# within 0.1 ps, which leaves room for rounding in the timers' reports and
+# is far below the 9.3 ps of the tile's hold slack at the fast corner.
+HANDOFF_TOLERANCE_PS := 0.1
+HANDOFF_ENDPOINT_TOLERANCE_PS := 0.1
+
+# $(call handoff_time,LEVEL,SDC,CORNER,OUT)
+define handoff_time
+HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(4) HANDOFF_LIBS='$(call handoff_libs_$(1),$(3))' \
+  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+  sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_time.tcl > $(4).log 2>&1 \
+  && grep -q '^handoff timing: .* worst min slack' $(4).log \
+  || { grep -v 'Warning 1212' $(4).log | tail -5; echo "handoff check: $(4).log ends early"; exit 1; }
+endef
+
+# $(call handoff_check_rule,LEVEL,MODE,CORNER)
+define handoff_check_rule
+$(HANDOFF_CHECK)/$(1).$(2).$(3).tsv: $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+    scripts/handoff_sdc_time.tcl
+	@echo "handoff check: timing $(1) $(2) at $(3)"
+	@mkdir -p $$(@D)
+	@$$(call handoff_time,$(1),$$<,$(3),$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(eval $(call handoff_check_rule,$(level),$(mode),$(corner))))))
+
+HANDOFF_CHECK_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(level).$(mode).$(corner))))
+
+.PHONY: handoff-check handoff-check-timing handoff-check-lef handoff-check-selftest
+handoff-check: handoff-check-timing handoff-check-lef
+
+handoff-check-timing: $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .tsv,$(HANDOFF_CHECK_RUNS)))
+	@$(PYTHON) scripts/handoff_sdc_compare.py --tolerance $(HANDOFF_TOLERANCE_PS) \
+	  --endpoint-tolerance $(HANDOFF_ENDPOINT_TOLERANCE_PS) \
+	  $(foreach run,$(HANDOFF_CHECK_RUNS),--run $(run) $(HANDOFF_CHECK)/$(run).tsv \
+	    $(HANDOFF_SIGNOFF)/$(word 1,$(subst ., ,$(run)))/timing/$(word 2,$(subst ., ,$(run)))/$(call handoff_signoff_corner,$(word 3,$(subst ., ,$(run))))/sta.tsv) \
+	  | tee $(HANDOFF_CHECK)/summary.txt
+
 # Every clock pin of a hand-off abstract must be USE CLOCK
 handoff-check-lef: $(HANDOFF)/qdec_tile/qdec_tile.lef $(HANDOFF)/qdec_top/qdec_top.lef
 	@$(PYTHON) scripts/check_lef_clocks.py \
 	  --view qdec_tile $(HANDOFF)/qdec_tile/qdec_tile.lef $(HANDOFF)/qdec_tile/qdec_tile_slow.lib \
 	  --view qdec_top $(HANDOFF)/qdec_top/qdec_top.lef $(HANDOFF)/qdec_top/qdec_top_slow.lib
+
+# The timing check on bad constraints, where it must fail: the constraints
+# of release 1.0 as they were handed over, which source the clock arrival
+# helper, the slow corner's
+# file at the fast corner, port delays on the clock alone as plain numbers,
+# and one input budget changed
+HANDOFF_SELFTEST := $(BUILD)/checks/handoff_selftest
+handoff-check-selftest:
+	@set -e; \
+	for sdc in func.slow func.fast; do \
+	  test -s $(HANDOFF)/qdec_tile/qdec_tile.$$sdc.sdc || { echo "selftest: no qdec_tile.$$sdc.sdc; run make handoff first"; exit 1; }; \
+	done; \
+	rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST); \
+	reference=$(HANDOFF_SIGNOFF)/qdec_tile/timing/func/FF/sta.tsv; \
+	fails() { \
+	  name=$$1; sdc=$$2; reason=$$3; out=$(HANDOFF_SELFTEST)/$$name; \
+	  echo "selftest: $$name must fail"; \
+	  if ( $(call handoff_time,qdec_tile,$$sdc,fast,$$out.tsv) ) > $$out.out 2>&1 && \
+	     $(PYTHON) scripts/handoff_sdc_compare.py --tolerance $(HANDOFF_TOLERANCE_PS) \
+	       --endpoint-tolerance $(HANDOFF_ENDPOINT_TOLERANCE_PS) --run $$name $$out.tsv $$reference >> $$out.out 2>&1; then \
+	    cat $$out.out; echo "selftest: FAIL, the check passed $$name"; exit 1; \
+	  fi; \
+	  grep -m3 -E "$$reason" $$out.out $$out.tsv.log || { cat $$out.out; echo "selftest: FAIL, $$name failed for another reason"; exit 1; }; \
+	}; \
+	mkdir -p $(HANDOFF_SELFTEST)/release_1.0; \
+	cp constraints/qdec_tile.func.sdc constraints/qdec_tile.common.sdc $(HANDOFF_SELFTEST)/release_1.0; \
+	fails release_1.0 $(HANDOFF_SELFTEST)/release_1.0/qdec_tile.func.sdc 'the constraints source [^ ]*sdc.tcl'; \
+	fails slow_at_fast $(HANDOFF)/qdec_tile/qdec_tile.func.slow.sdc 'FAIL .*differ'; \
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)/qdec_tile/qdec_tile.func.fast.sdc > $(HANDOFF_SELFTEST)/clock_alone.sdc; \
+	! grep -q -- -reference_pin $(HANDOFF_SELFTEST)/clock_alone.sdc; \
+	fails clock_alone $(HANDOFF_SELFTEST)/clock_alone.sdc 'FAIL .*differ'; \
+	sed '/bc_\*/s/ -min 0 / -min 5 /' $(HANDOFF)/qdec_tile/qdec_tile.func.fast.sdc > $(HANDOFF_SELFTEST)/broadcast_min.sdc; \
+	grep -q -- '-min 5 .*bc_\*' $(HANDOFF_SELFTEST)/broadcast_min.sdc; \
+	fails broadcast_min $(HANDOFF_SELFTEST)/broadcast_min.sdc 'FAIL .*differ'; \
+	echo "selftest: PASS"
