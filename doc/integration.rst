@@ -255,6 +255,14 @@ whole die, the block's abstract blocks M1 to M9 over its full outline.
 Your signals cannot cross the block and reach it only at its edge pins.
 V9 and the Pad layer above M9 are left to your bumps.
 
+In both abstracts ``core_clk`` and ``ring_clk`` are ``USE CLOCK``, as the
+timing views mark them as clocks. The flow sets the signal type of every
+clock port in the database before it writes an abstract, and ``make
+handoff`` fails if a pin that a level's timing view marks as a clock is
+not ``USE CLOCK`` in that level's abstract. On the layouts of release 1.0
+the tile's abstract, which the top reads, differs from release 1.0's own
+only in those two lines, and the tile's timing views are unchanged.
+
 Keep-outs
 ---------
 
@@ -317,12 +325,16 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 databases as they stand, with a folder for each level (``qdec_top``,
-``qdec_tile``) and one for the monitor (``tile_monitor``). It fails if any
-file is missing or empty, or if a database changed while the views were
-written. ``manifest.json`` gives each file's
+``qdec_tile``) and one for the monitor (``tile_monitor``). It needs the
+sign-off runs of both levels in the same build, because it hands over
+their extraction and checks the constraints against their timing, so
+``make signoff`` runs it last. It fails if any file is missing or empty,
+if a database changed while the views were written, or if a check below
+fails. ``manifest.json`` gives each file's
 SHA-256, its corner, its source and the commit it came from, with
 ``dirty`` after the commit where the tree had changes that were not
-committed. ``SHA256SUMS`` holds the same digests for ``sha256sum -c``.
+committed, and the reference pins of each constraints file.
+``SHA256SUMS`` holds the same digests for ``sha256sum -c``.
 
 ==================== ================================================ ==================
 File                 Content                                          Corner
@@ -334,15 +346,15 @@ File                 Content                                          Corner
 ``qdec_top_fast``    timing view (``.lib``)                           fast, estimate
 ``qdec_top.v``       routed netlist, tiles as ``qdec_tile``
 ``qdec_top.spef``    parasitics of the top's own wires                all three
-``qdec_top.*.sdc``   constraints of modes ``func`` and ``shift``, and
-                     those that the timing views were written with
+``qdec_top.*.sdc``   constraints of mode ``func`` or ``shift``, one   slow, typical, fast
+                     file for each corner (``qdec_top.func.slow.sdc``)
 ``qdec_tile.gds``    tile layout, with an empty monitor cell
 ``qdec_tile.lef``    tile abstract
 ``qdec_tile_*.lib``  tile timing views, one for each corner           slow, typical, fast
 ``qdec_tile.v``      routed tile netlist
 ``qdec_tile.spef``   parasitics of the tile                           all three
-``qdec_tile.*.sdc``  tile constraints of both modes, the part they
-                     share, and those of the timing views
+``qdec_tile.*.sdc``  tile constraints of mode ``func`` or ``shift``,  slow, typical, fast
+                     one file for each corner
 ``tile_monitor.lef`` monitor abstract
 ``tile_monitor_*``   monitor timing views (``.lib``)                  slow, typical, fast
 ``tile_monitor.sv``  monitor simulation model
@@ -363,23 +375,109 @@ views therefore rest on typical SRAM timing, derated by 10% each way, and
 are marked as estimates, as is every timing figure of the top at those
 corners. The top's typical view uses the SRAMs at their own corner.
 
-The kit has a single set of extraction rules, so each level has one SPEF
-at that one RC corner, and the same file serves the slow, typical and
-fast corners. No minimum or maximum RC corner exists for it. To time the
+Each SPEF is the extraction that sign-off timed. The kit has a single set
+of extraction rules, so each level has one SPEF at that one RC corner,
+and the same file serves the slow, typical and fast corners. No minimum
+or maximum RC corner exists for it. To time the
 block flat, read the top's SPEF and then the tile's SPEF once for each
 instance ``u_tile0`` to ``u_tile7``, with the tile's netlist linked in
 place of its timing view. Fill, decap and tap cells have no timing view.
 
-The constraints are those that sign-off reads. They source the sign-off
-environment's clock arrival helper (``/opt/signoff/sdc.tcl``), which sets
-each port delay against the register clock pin nearest the mean clock
-arrival once the tree is built. That helper is not part of the hand-off,
-so where your timer lacks it, give the delays with ``-clock`` alone and
-allow for the block's insertion delay yourself. The times are in ps and the
-loads in fF.
-
 The top's views already contain the tiles, so you need the tile's views
 only to time the block flat or to look inside it.
+
+Constraints
+-----------
+
+Each level has one constraints file for each mode and corner. The files
+are plain SDC, source no other file and need no helper. Use each at its
+own corner, with the netlist, the SPEF and that corner's libraries. The
+times are in ps and the loads in fF.
+
+Port budgets count from the mean clock arrival at the block's registers.
+Each port delay is therefore given against the clock pin of the register
+nearest that mean (``-reference_pin``), and every clock is propagated. The
+register and its insertion delay change with the corner, so each corner
+has its own file. A delay on the clock alone would fold in an insertion
+delay that differs by 76 ps between the slow and fast corners at the tile,
+far more than the tile's 9.3 ps of hold slack at the fast corner.
+
+``make handoff`` writes the files from the routed layout. For each level,
+mode and corner, an OpenROAD session reads the routed DEF, that corner's
+libraries and sign-off's extraction, sources the flow's constraints of
+the mode with the sign-off environment's clock arrival helper, and takes
+the pin that the helper chose for each clock. The same constraints are
+then replayed without a timer and written out command by command, with
+their comments and object queries as they stand in the flow's files and
+the chosen pin in every port delay. Each file's header names its pins.
+
+The pins and their insertion delay (midway between early and late) on
+the layouts of release 1.0 are below. Both modes give the same pins.
+
+=========== ============ ======== ============================================ ==========
+Level       Clock        Corner   Reference pin                                Arrival
+=========== ============ ======== ============================================ ==========
+qdec_tile   ``core_clk`` slow     ``g_vertex[20].u_vertex.speed[0]$_DFFE_PP_`` 182.5 ps
+qdec_tile   ``core_clk`` typical  ``g_edge[16].u_edge.weight_half[4]$_DFF_P_`` 134.2 ps
+qdec_tile   ``core_clk`` fast     ``g_vertex[8].u_vertex.speed[0]$_DFFE_PP_``  106.6 ps
+qdec_tile   ``ring_clk`` slow     ``g_ring[32].u_ring_stage.q[0]$_DFF_P_``     153.2 ps
+qdec_tile   ``ring_clk`` typical  ``g_ring[21].u_ring_stage.q[3]$_DFF_P_``     114.2 ps
+qdec_tile   ``ring_clk`` fast     ``g_ring[81].u_ring_stage.q[4]$_DFF_P_``     92.0 ps
+qdec_top    ``core_clk`` slow     ``u_bcast.bc_load[12]$_DFF_P_``              403.4 ps
+qdec_top    ``core_clk`` typical  ``u_ctrl.scan_pipe[65]$_SDFF_PP0_``          297.6 ps
+qdec_top    ``core_clk`` fast     ``u_ctrl.scan_pipe[89]$_SDFF_PP0_``          236.4 ps
+qdec_top    ``ring_clk`` slow     ``u_ring_ctrl.u_ack_sync.q$_SDFF_PP0_``      440.8 ps
+qdec_top    ``ring_clk`` typical  ``u_ring_ctrl.u_ack_sync.q$_SDFF_PP0_``      332.1 ps
+qdec_top    ``ring_clk`` fast     ``u_ring_ctrl.request_q$_SDFFE_PP0P_``       268.3 ps
+=========== ============ ======== ============================================ ==========
+
+Each pin is the ``CLK`` pin of the named register.
+
+``make handoff`` then checks every file (``make handoff-check``). OpenSTA's
+``sta`` reads the hand-off netlist, the SPEF, the corner's libraries and
+the file, and refuses any file that the constraints source from outside
+their own folder. The slack of every setup and hold endpoint is compared
+with sign-off's own session of the same mode and corner in the same
+build, along with the worst slack overall and that of each class of
+path (input to register, register to register, register to output). Both
+sessions read the same netlist, parasitics and libraries, so only the
+constraints can differ, and every figure must agree within 0.1 ps. The
+check fails on a missing report, an endpoint that only one side times,
+and a session that stops before its last figure.
+
+On the layouts of release 1.0 (commit 902c222), ``make handoff-check``
+gave these worst slacks, each the same in sign-off and in the plain timer.
+No endpoint of the twelve sessions differed by more than 0.01 ps.
+
+=========== ====== ======== ============ ============
+Level       Mode   Corner   Setup (ps)   Hold (ps)
+=========== ====== ======== ============ ============
+qdec_tile   func   slow     28.14        27.45
+qdec_tile   func   fast     178.10       9.25
+qdec_tile   shift  slow     80.40        27.45
+qdec_tile   shift  fast     178.10       9.25
+qdec_top    func   slow     70.83        25.64
+qdec_top    func   fast     340.07       9.20
+qdec_top    shift  slow     704.00       25.64
+qdec_top    shift  fast     831.55       9.20
+=========== ====== ======== ============ ============
+
+The typical corner agreed as well. ``make handoff-check-selftest`` shows
+the check failing on bad input: release 1.0's constraints as they were
+handed over, which source the helper; the slow corner's file timed at the
+fast corner; every port delay on the clock alone; and a minimum delay of
+5 ps on the ``bc_*`` inputs.
+
+Sign-off reads its own copies of the kit's register libraries, in which
+the arcs of the clock gate cells (``ICGx*``) lack the condition
+``(ENA) + (!ENA * SE)``. The writer and the check read the same copies.
+In a run of the check on the same layouts with the kit's libraries as
+shipped, mode ``func`` timed the same, but in mode ``shift``, where
+``scan_en`` is held at 1, the timer left 7,892 of the tile's 13,834 setup
+endpoints untimed, the helper chose other pins, and the tile's worst hold
+slack at the slow corner read 29.33 ps against sign-off's 27.45 ps. Time
+mode ``shift`` with the condition removed if your figures are to match
+sign-off's.
 
 The monitor
 -----------
@@ -468,7 +566,9 @@ The hand-off itself has these limits:
 * the top's slow and fast timing views are estimates, because the SRAMs
   have typical views only,
 * each SPEF is at the kit's single RC corner,
-* the constraints need the sign-off environment's clock arrival helper,
-* the GDS files hold empty cells for the SRAMs and the monitor,
-* the abstracts mark ``core_clk`` and ``ring_clk`` as signal pins, while
-  the timing views mark them as clocks.
+* the timing views were written with the router's own extraction, while
+  the SPEF is sign-off's, so a timing view and the netlist with the SPEF
+  can differ by a few picoseconds,
+* mode ``shift`` times like sign-off only with its copies of the register
+  libraries (see Constraints),
+* the GDS files hold empty cells for the SRAMs and the monitor.
