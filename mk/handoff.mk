@@ -119,7 +119,8 @@ HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 handoff_sdc_level = $(firstword $(subst ., ,$(notdir $(1))))
 handoff_sdc_inputs = $(subst $(eval) ,$(comma),$(strip $(handoff_routed_$(call handoff_sdc_level,$(1)))/final.def \
   $(HANDOFF)/$(call handoff_sdc_level,$(1))/$(call handoff_sdc_level,$(1)).spef \
-  constraints/$(call handoff_sdc_level,$(1)).$(word 2,$(subst ., ,$(notdir $(1)))).sdc))
+  constraints/$(call handoff_sdc_level,$(1)).$(word 2,$(subst ., ,$(notdir $(1)))).sdc \
+  $(wildcard constraints/$(call handoff_sdc_level,$(1)).common.sdc)))
 
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(call handoff_target,$(copy))) $(TOP_VIEW_FILES) $(HANDOFF_SDC_FILES)
 
