@@ -17,9 +17,8 @@ read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # Resolve the reference pins as sign-off does, by sourcing the flow's
-# constraints once the tree is built. The helper records the pin that it
-# gave each clock at the point where the constraints asked for it. Asked
-# again after the port delays are set, it can choose another one.
+# constraints once the tree is built, and take each clock's pin from the
+# helper's own record of what it gave the constraints
 set ::clock_tree_built 1
 source $mode_sdc
 set_cmd_units -time ps
