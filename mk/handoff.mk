@@ -204,12 +204,16 @@ HANDOFF_TOLERANCE_PS := 0.1
 HANDOFF_ENDPOINT_TOLERANCE_PS := 0.1
 
 # $(call handoff_time,LEVEL,SDC,CORNER,OUT)
+# The libraries' own warnings (1212) and the fill, decap and tap cells
+# without a timing view (198) are expected. Any other warning or error,
+# such as a query that matches nothing, fails the session.
 define handoff_time
 HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(4) HANDOFF_LIBS='$(call handoff_libs_$(1),$(3))' \
   HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
   sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_time.tcl > $(4).log 2>&1 \
   && grep -q '^handoff timing: .* worst min slack' $(4).log \
-  || { grep -v 'Warning 1212' $(4).log | tail -5; echo "handoff check: $(4).log ends early"; exit 1; }
+  && ! { grep -E '^(Warning|Error)' $(4).log | grep -vE '^Warning (1212|198):' | grep -m3 . ; } \
+  || { grep -vE '^Warning (1212|198):' $(4).log | tail -5; echo "handoff check: $(4).log ends early or warns"; exit 1; }
 endef
 
 # $(call handoff_check_rule,LEVEL,MODE,CORNER)
@@ -244,9 +248,9 @@ handoff-check-lef: $(HANDOFF)/qdec_tile/qdec_tile.lef $(HANDOFF)/qdec_top/qdec_t
 
 # The timing check on bad constraints, where it must fail: the constraints
 # of release 1.0 as they were handed over, which source the clock arrival
-# helper, the slow corner's
-# file at the fast corner, port delays on the clock alone as plain numbers,
-# and one input budget changed
+# helper, the slow corner's file at the fast corner, port delays on the
+# clock alone as plain numbers, one input budget changed, and a reference
+# pin that the netlist does not have
 HANDOFF_SELFTEST := $(BUILD)/checks/handoff_selftest
 handoff-check-selftest:
 	@set -e; \
@@ -275,4 +279,8 @@ handoff-check-selftest:
 	sed '/bc_\*/s/ -min 0 / -min 5 /' $(HANDOFF)/qdec_tile/qdec_tile.func.fast.sdc > $(HANDOFF_SELFTEST)/broadcast_min.sdc; \
 	grep -q -- '-min 5 .*bc_\*' $(HANDOFF_SELFTEST)/broadcast_min.sdc; \
 	fails broadcast_min $(HANDOFF_SELFTEST)/broadcast_min.sdc 'FAIL .*differ'; \
+	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_no_such.q_reg\/CLK}]/' \
+	  $(HANDOFF)/qdec_tile/qdec_tile.func.fast.sdc > $(HANDOFF_SELFTEST)/unknown_pin.sdc; \
+	grep -q u_no_such $(HANDOFF_SELFTEST)/unknown_pin.sdc; \
+	fails unknown_pin $(HANDOFF_SELFTEST)/unknown_pin.sdc 'u_no_such|warns'; \
 	echo "selftest: PASS"
