@@ -443,7 +443,9 @@ path (input to register, register to register, register to output). Both
 sessions read the same netlist, parasitics and libraries, so only the
 constraints can differ, and every figure must agree within 0.1 ps. The
 check fails on a missing report, an endpoint that only one side times,
-and a session that stops before its last figure.
+a session that stops before its last figure, and any warning of the
+timer other than the libraries' own and those for the fill, decap and
+tap cells, which have no timing view.
 
 On the layouts of release 1.0 (commit 902c222), ``make handoff-check``
 gave these worst slacks, each the same in sign-off and in the plain timer.
@@ -465,8 +467,9 @@ qdec_top    shift  fast     831.55       9.20
 The typical corner agreed as well. ``make handoff-check-selftest`` shows
 the check failing on bad input: release 1.0's constraints as they were
 handed over, which source the helper; the slow corner's file timed at the
-fast corner; every port delay on the clock alone; and a minimum delay of
-5 ps on the ``bc_*`` inputs.
+fast corner; every port delay on the clock alone; a minimum delay of
+5 ps on the ``bc_*`` inputs; and a reference pin that the netlist does
+not have.
 
 Sign-off reads its own copies of the kit's register libraries, in which
 the arcs of the clock gate cells (``ICGx*``) lack the condition
