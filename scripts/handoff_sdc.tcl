@@ -45,6 +45,10 @@ foreach clock [all_clocks] {
 # Replay the constraints in a plain interpreter, where every object query
 # stays a query and every constraint becomes one line of the output
 set replay [interp create]
+proc expand_query {command args} {
+  lmap object [$command {*}$args] { get_full_name $object }
+}
+interp alias $replay expand_query {} expand_query
 $replay eval [list set references $references]
 $replay eval [list set helper_name sdc.tcl]
 $replay eval {
@@ -53,9 +57,15 @@ $replay eval {
   set last_line {}
   set propagated 0
 
-  # Keep each query as the text that asks for it
+  # Keep each query as the text that asks for it. A filter names the
+  # attribute values of OpenSTA (direction == output), which other timers
+  # spell otherwise, so a filtered query is written out as the names it
+  # matches on this layout.
   proc query {command args} {
     global handles
+    if {"-filter" in $args} {
+      set args [list [join [expand_query $command {*}$args]]]
+    }
     set handle "@[dict size $handles]"
     dict set handles $handle [list $command $args]
     return $handle
