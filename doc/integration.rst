@@ -409,7 +409,10 @@ the mode with the sign-off environment's clock arrival helper, and takes
 the pin that the helper chose for each clock. The same constraints are
 then replayed without a timer and written out command by command, with
 their comments and object queries as they stand in the flow's files and
-the chosen pin in every port delay. Each file's header names its pins.
+the chosen pin in every port delay. A query with a filter is written as
+the port names it matched, because filters name attribute values of
+OpenSTA (``direction == output``) that other timers spell otherwise. Each
+file's header names its pins.
 
 The pins and their insertion delay (midway between early and late) on
 the layouts of release 1.0 are below. Both modes give the same pins.
