@@ -346,15 +346,15 @@ File                 Content                                          Corner
 ``qdec_top_fast``    timing view (``.lib``)                           fast, estimate
 ``qdec_top.v``       routed netlist, tiles as ``qdec_tile``
 ``qdec_top.spef``    parasitics of the top's own wires                all three
-``qdec_top.*.sdc``   constraints of mode ``func`` or ``shift``, one   slow, typical, fast
-                     file for each corner (``qdec_top.func.slow.sdc``)
+``qdec_top.*.sdc``   constraints, one file for each mode and corner   slow, typical, fast
+                     (``qdec_top.func.slow.sdc``)
 ``qdec_tile.gds``    tile layout, with an empty monitor cell
 ``qdec_tile.lef``    tile abstract
 ``qdec_tile_*.lib``  tile timing views, one for each corner           slow, typical, fast
 ``qdec_tile.v``      routed tile netlist
 ``qdec_tile.spef``   parasitics of the tile                           all three
-``qdec_tile.*.sdc``  tile constraints of mode ``func`` or ``shift``,  slow, typical, fast
-                     one file for each corner
+``qdec_tile.*.sdc``  tile constraints, one file for each mode and     slow, typical, fast
+                     corner
 ``tile_monitor.lef`` monitor abstract
 ``tile_monitor_*``   monitor timing views (``.lib``)                  slow, typical, fast
 ``tile_monitor.sv``  monitor simulation model
