@@ -375,7 +375,7 @@ function:
 	exit $$status
 
 # Both levels from a clean checkout to GDS, their sign-off runs, the
-# project's own checks and the hand-off views. Every step runs, and any
+# project's own checks and the hand-off views with their checks. Every step runs, and any
 # failure fails the target.
 OWN_CHECKS := check-floorplan scan-shift x-reset flat-timing check-targets ir-maps pictures checks-selftest \
   checks-layout-selftest pictures-selftest
@@ -389,6 +389,7 @@ signoff: packages
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) -k handoff-selftest handoff-check-selftest || status=1; \
 	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI
