@@ -47,6 +47,11 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     set best_error 1e30
     foreach master $clock_delay_cells {
         $inst swapMaster [[ord::get_db] findMaster $master]
+
+        # Route the buffer's nets again. A wider size can move a pin into
+        # the next routing cell, and the old route then no longer reaches it.
+        global_route -end_incremental
+        global_route -start_incremental
         estimate_parasitics -global_routing
         set error [tile_clock_error $name $spine_mean]
         if {abs($error) < abs($best_error)} {
@@ -55,6 +60,8 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
         }
     }
     $inst swapMaster [[ord::get_db] findMaster $best]
+    global_route -end_incremental
+    global_route -start_incremental
     puts [format "route: %s clock pin %.1f ps early, and %.1f ps with %s" $name $before $best_error $best]
 }
 estimate_parasitics -global_routing
