@@ -13,9 +13,17 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # scan_en itself changes only between shift cycles of 10 ns, so its own
 # paths to core_clk registers get ten cycles for setup and keep their hold
-# check. Those to ring_clk registers already have a whole ring cycle.
+# check.
 set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path 9 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# Its paths to ring_clk registers, most of them inside the tiles, would
+# otherwise get the 1 ns between the nearest core and ring edges, and the
+# tiles' ring scan flops take some 600 ps of that for setup. They get the
+# same ten core cycles, counted at the launch, since scan_en is steady over
+# a shift cycle in which both clocks run at 10 ns.
+set_multicycle_path 10 -setup -start -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_multicycle_path 9 -hold -start -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Reserved syndrome bits
 # syn_data[63:49] drive nothing. Once the tree is built their delay counts
