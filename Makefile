@@ -260,8 +260,8 @@ $(TOP)/pdn.odb: $(TOP)/pins.odb flow/top/pdn.tcl $(TOP_GEOMETRY)
 	$(call top_pnr,flow/top/pdn.tcl,$(TOP)/pdn.log,power_grid)
 
 # Scan swap, global placement and scan stitching
-$(TOP)/global.inputs: $(TOP)/pdn.odb flow/top/global.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
-    tools/pnr_top_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) FORCE
+$(TOP)/global.inputs: $(TOP)/pdn.odb flow/top/global.tcl flow/top/links.tcl flow/common/scan_swap.tcl \
+    flow/common/scan_stitch.tcl $(TOP_GEOMETRY) tools/pnr_top_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) FORCE
 	$(stamp)
 
 $(TOP)/global.odb: $(TOP)/global.inputs

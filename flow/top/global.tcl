@@ -14,6 +14,9 @@ global_connect
 read_sdc constraints/qdec_top.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Plan the wrap link repeaters before any placement
+source flow/top/links.tcl
+
 # Place by wire length first, to learn where the flops sit
 global_placement -density $place_density
 

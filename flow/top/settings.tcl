@@ -23,6 +23,12 @@ set halo_x 2.16
 set halo_y 1.08
 set tap_distance 25
 
+# Wrap links
+# Each wrap net gets one repeater where it crosses the spine. The repeaters
+# stand in columns link_column_pitch apart beside the end SRAMs.
+set link_repeater BUFx4f_ASAP7_75t_L
+set link_column_pitch 1.08
+
 # Pins
 set pin_layer M6
 set clock_pin_layer M7
