@@ -35,3 +35,11 @@ for {set bit 49} {$bit < 64} {incr bit} {
 }
 set_input_delay -clock core_clk -max 450 [get_ports $reserved]
 set_input_delay -clock core_clk -min 0 [get_ports $reserved]
+
+# Ring reset hold
+# The flat timing of both levels counts the ring_rst_n budget from the mean
+# over the tiles' ring registers too, which came 9 ps ahead of the top's own
+# mean on the routed top of the planned wrap links, and the path then missed
+# hold there by 0.03 ps. The layout repairs it against an input 20 ps earlier
+# so that it holds at either reference. Sign-off reads the mode's own file.
+set_input_delay {*}$ring -min -20 [get_ports ring_rst_n]
