@@ -6,6 +6,14 @@ read_db $build/pdn.odb
 skip_noise_cures
 source flow/common/kit.tcl
 
+# Estimate signal wires on M4
+# The kit's fitted values are close to M2 and M3, where the spine's short
+# nets run. They give the long wires to the tiles and along the spine, which
+# route on M4 to M7, 1.6 times the resistance of M4 and 2.6 times that of
+# M7, and the design repair of placement then buffers such wires for slews
+# that they never have.
+set_wire_rc -signal -layer M4
+
 # Swap the top's own flops for scan flops. The swap makes each flop anew,
 # so it comes before the constraints that name the synchronizers.
 source flow/common/scan_swap.tcl

@@ -5,6 +5,14 @@ source tools/pnr_top_hooks.tcl
 read_db $build/global.odb
 skip_noise_cures
 source flow/common/kit.tcl
+
+# Estimate signal wires on M4
+# The kit's fitted values are close to M2 and M3, where the spine's short
+# nets run. They give the long wires to the tiles and along the spine, which
+# route on M4 to M7, 1.6 times the resistance of M4 and 2.6 times that of
+# M7, and the design repair of placement then buffers such wires for slews
+# that they never have.
+set_wire_rc -signal -layer M4
 read_sdc constraints/qdec_top.func.sdc
 if {[llength [get_lib_cells -quiet */qdec_tile]] == 0} {
     error "no timing view of qdec_tile is loaded"
