@@ -124,6 +124,70 @@ columns beside the tiles. Rows are then cut around the macros with a halo
 of 2.16 um at their sides and 1.08 um above and below them, and a tap is
 placed every 25 um and at each row end.
 
+Wrap link repeaters
+-------------------
+
+Each wrap link joins the two tiles at one end of the die, ``u_tile3`` to
+``u_tile4`` in the east and ``u_tile7`` to ``u_tile0`` in the west, with 533
+and 525 nets. A net leaves a tile's east or west edge on M4 or M6, turns
+onto M5 or M7 in the end column and crosses the spine to the pin at the
+same height in the turned tile. Its two pins lie 67 to 209 um apart, and
+the turn into the column adds up to twice the column's width, so the
+longest nets are about 265 um long as routed. Because both pins lie at
+the same distance from the spine, every net passes the spine at its
+middle, and the spine holds the only rows of the end column.
+
+The wire values of the kit for the layers that these nets use are:
+
+======= ============= ==============
+Layer   ohm per um    fF per um
+======= ============= ==============
+M4      20.3          0.189
+M5      19.3          0.172
+M6      11.9          0.176
+M7      12.5          0.147
+======= ============= ==============
+
+The tile's link outputs come from its port registers or port buffers, and
+at the slow corner they rise in 99 to 160 ps into 23 fF (146 ps for the
+median output). The slew limit at a link input is 320 ps. A net of 265 um
+on M5 carries 48 fF with the input pin, which puts the median output near
+300 ps at the driver and the far end well over the limit. One repeater
+where the net crosses the spine halves the wire. Each half is then at most
+about 133 um, or 28 fF on M4 with the next pin, and the repeater's input
+pin adds under 1 fF.
+
+``BUFx4f_ASAP7_75t_L`` drives 28 fF in about 71 ps with a slew of 85 ps
+at the slow corner, from a 160 ps input slew. ``BUFx4`` takes 89 ps
+and ``BUFx3`` gives 111 ps of slew at the same load, and ``BUFx6f`` gains
+little on a load this small. Because the wire itself adds only 10 to 25 ps
+per half, one stage is enough, and the link keeps well inside its cycle.
+On the routed top of commit 909ffc0 the worst wrap path runs:
+
+=================================== ========= ========= ==========
+Step                                Load (fF) Slew (ps) Delay (ps)
+=================================== ========= ========= ==========
+``u_tile4/west_grown_out[74]``      23.4      161.3     453.0
+Repeater ``BUFx4f_ASAP7_75t_L``     17.1      64.9      88.0
+Wire to ``u_tile3/east_grown_in``             96.8      25.4
+=================================== ========= ========= ==========
+
+It meets setup with 194.8 ps to spare at the slow corner, and the wrap
+paths meet hold by 109 ps or more at the fast corner, so no wrap net needs
+a hold buffer. A first layout that left the nets under 140 um without a
+repeater missed the slew limit on 17 of them on the global routes, by up to
+81 ps. Every wrap net therefore gets one repeater.
+
+The repeaters are placed by ``flow/top/links.tcl`` before global
+placement, with their places fixed. They fill the band between the end
+SRAM's halo and the end of the tile rows (20.03 to 28.57 um in the west,
+471.43 to 480.14 um in the east) in columns 1.08 um apart, one on every
+spine row, from the tile rows outward. That is four columns at each end,
+with 40% of the row filled within a column. The script keeps the wrap nets
+and their repeaters from the general repair, which would otherwise buffer
+them again on the kit's average wire values. Release 1.0 had 2,761
+repeaters on these nets, in chains of up to eight cells.
+
 Pins
 ----
 
