@@ -111,3 +111,32 @@ frozen flag's register to ``core_clk`` checks only, and its ``ring_clk``
 paths keep their hold check. No clock
 groups or whole-clock false paths are used, so every other path between
 the clocks stays timed and shows up if one is ever added.
+
+Layout constraints
+------------------
+
+The layout stages read ``constraints/qdec_top.flow.sdc``, which sources the
+functional file and changes it in four ways, so that repair sees every
+path that sign-off times in either mode. Sign-off reads the two mode files
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``scan_en`` and ``test_mode`` are left free, with a zero delay on
+       ``core_clk``
+     - The shift paths and the reset bypasses get hold repair.
+   * - ``scan_en`` gets ten core cycles for setup to ``core_clk`` and
+       ``ring_clk`` registers, counted at the launch
+     - ``scan_en`` is steady over a 10 ns shift cycle. Without the bound
+       the tiles' ring scan flops would get the 1 ns between the nearest
+       core and ring edges.
+   * - ``syn_data[63:49]`` are delayed on ``core_clk`` alone
+     - These bits drive nothing, and would otherwise read as untimed ends
+       once the tree is built.
+   * - ``ring_rst_n`` gets a minimum delay of -20 ps
+     - The flat timing of both levels counts its budget from the mean over
+       the tiles' ring registers as well, which lies some 9 ps ahead of the
+       top's own.
