@@ -45,4 +45,23 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     puts [format "clock eco: %s keeps %s on %s, %.1f ps from its aim" $name $best [$inst getName] $best_error]
 }
 
+# Give the slowest clock leaves their SLVT flavour
+# Sign-off holds the clock slew at register pins to 60 ps at the typical
+# corner, which is about 85 ps at the slow one. A leaf buffer whose
+# registers see more than 80 ps here takes the faster flavour of the same
+# footprint, so no wire changes.
+set leaf_slew_limit 80
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == CLK"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $leaf_slew_limit} {
+        continue
+    }
+    set leaf [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+    set master [[$leaf getMaster] getName]
+    if {[string match *_ASAP7_75t_L $master]} {
+        $leaf swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        puts [format "clock eco: %s takes %s_SL, %.1f ps at %s" [$leaf getName] [regsub {_L$} $master ""] $slew [get_full_name $pin]]
+    }
+}
+
 write_db $build/clock_eco.odb
