@@ -45,6 +45,94 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     puts [format "clock eco: %s keeps %s on %s, %.1f ps from its aim" $name $best [$inst getName] $best_error]
 }
 
+# Narrow the spine registers that meet each tile
+# The port register skew is the widest gap between a tile's port registers
+# and the spine registers that drive or take its ports. Where it is wider
+# than 15 ps, either the leaf buffer of the latest of those spine registers
+# or the leaf ahead of the tile's delay buffer takes its SLVT flavour, which
+# is faster and has the same footprint, so no wire changes. Only a swap that
+# narrows the gap stays. The port registers' spread inside the tile comes
+# from the tile's own layout.
+proc port_insertion_at {kind slew} {
+    set table [string map {"\n" " "} [exec cat $::env(TILE_PORT_CLOCK)]]
+    set points {}
+    dict for {key value} $table {
+        if {[regexp "^insertion_${kind}_(\[0-9\]+)\$" $key -> at]} {
+            lappend points [list $at $value]
+        }
+    }
+    set points [lsort -real -index 0 $points]
+    lassign [lindex $points 0] low_slew low_value
+    foreach point $points {
+        lassign $point high_slew high_value
+        if {$high_slew >= $slew} {
+            break
+        }
+        lassign $point low_slew low_value
+    }
+    if {$high_slew == $low_slew} {
+        return $high_value
+    }
+    set share [expr {min(1.0, max(0.0, ($slew - $low_slew) / double($high_slew - $low_slew)))}]
+    expr {$low_value + $share * ($high_value - $low_value)}
+}
+
+proc port_skew {tile spine_pins} {
+    set pin [get_pins $tile/core_clk]
+    set slew [get_property $pin slew_max_rise]
+    set arrival [clock_arrival $pin slow]
+    set tile_min [expr {$arrival + [port_insertion_at min $slew]}]
+    set tile_max [expr {$arrival + [port_insertion_at max $slew]}]
+    set times [lmap spine_pin $spine_pins {clock_arrival $spine_pin slow}]
+    set spine_min [tcl::mathfunc::min {*}$times]
+    set spine_max [tcl::mathfunc::max {*}$times]
+    list [expr {max($tile_max - $spine_min, $spine_max - $tile_min)}] \
+        [lindex $spine_pins [lsearch -exact -real $times $spine_max]]
+}
+
+# Try one leaf's SLVT flavour, and keep it if the gap narrows
+proc try_faster_leaf {leaf tile spine_pins skew} {
+    set master [[$leaf getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master]} {
+        return [list $skew ""]
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+    lassign [port_skew $tile $spine_pins] narrower
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    list $narrower $leaf
+}
+
+set port_skew_aim 15.0
+foreach tile [get_cells -filter "ref_name == qdec_tile"] {
+    set name [get_full_name $tile]
+    set spine_pins [spine_clock_pins $name]
+    lassign [port_skew $name $spine_pins] skew latest
+    puts [format "clock eco: %s port register skew %.1f ps" $name $skew]
+    while {$skew > $port_skew_aim} {
+        # Speed up the latest spine register, or else the tile itself
+        set spine_leaf [[[[$block findITerm [get_full_name $latest]] getNet] getFirstOutput] getInst]
+        set delay [[[[$block findITerm $name/core_clk] getNet] getFirstOutput] getInst]
+        set tile_leaf [[[[$delay findITerm A] getNet] getFirstOutput] getInst]
+        set best_skew $skew
+        set best ""
+        foreach leaf [list $spine_leaf $tile_leaf] {
+            lassign [try_faster_leaf $leaf $name $spine_pins $skew] narrower candidate
+            if {$candidate ne "" && $narrower < $best_skew} {
+                set best_skew $narrower
+                set best $candidate
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        set master [[$best getMaster] getName]
+        $best swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        lassign [port_skew $name $spine_pins] skew latest
+        puts [format "clock eco: %s takes %s_SL, %s port register skew %.1f ps" \
+            [$best getName] [regsub {_L$} $master ""] $name $skew]
+    }
+}
+
 # Give the slowest clock leaves their SLVT flavour
 # Sign-off holds the clock slew at register pins to 60 ps at the typical
 # corner, which is about 85 ps at the slow one. A leaf buffer whose
