@@ -179,13 +179,14 @@ repeater missed the slew limit on 17 of them on the global routes, by up to
 81 ps. Every wrap net therefore gets one repeater.
 
 The repeaters are placed by ``flow/top/links.tcl`` before global
-placement, with their places fixed. They fill the band between the end
+placement, with their places fixed. They stand in the band between the end
 SRAM's halo and the end of the tile rows (20.03 to 28.57 um in the west,
-471.43 to 480.14 um in the east) in columns 1.08 um apart, one on every
-spine row, from the tile rows outward. That is four columns at each end,
-with 40% of the row filled within a column. The script keeps the wrap nets
-and their repeaters from the general repair, which would otherwise buffer
-them again on the kit's average wire values. Release 1.0 had 2,761
+471.43 to 480.14 um in the east), seven or eight to a row at a pitch of
+1.08 um, from the middle of the spine outward. The shortest nets take the
+middle rows. The repeaters fill the middle 18 to 20 um of the spine at
+each end, with 40% of each row's length. The script keeps the wrap nets and their
+repeaters from the general repair, which would otherwise buffer them again
+on the kit's average wire values. Release 1.0 had 2,761
 repeaters on these nets, in chains of up to eight cells.
 
 Pins
