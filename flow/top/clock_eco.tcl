@@ -48,11 +48,11 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
 # Narrow the spine registers that meet each tile
 # The port register skew is the widest gap between a tile's port registers
 # and the spine registers that drive or take its ports. Where it is wider
-# than 15 ps, either the leaf buffer of the latest of those spine registers
-# or the leaf ahead of the tile's delay buffer takes its SLVT flavour, which
-# is faster and has the same footprint, so no wire changes. Only a swap that
-# narrows the gap stays. The port registers' spread inside the tile comes
-# from the tile's own layout.
+# than 15 ps, the leaf of the latest or the earliest of those spine
+# registers, the tile's delay buffer or the leaf ahead of it takes its other
+# flavour, of the same footprint, so no wire changes. The swap that narrows
+# the gap most stays, and the search ends when none narrows it. The port
+# registers' spread inside the tile comes from the tile's own layout.
 proc port_insertion_at {kind slew} {
     set table [string map {"\n" " "} [exec cat $::env(TILE_PORT_CLOCK)]]
     set points {}
@@ -87,49 +87,51 @@ proc port_skew {tile spine_pins} {
     set spine_min [tcl::mathfunc::min {*}$times]
     set spine_max [tcl::mathfunc::max {*}$times]
     list [expr {max($tile_max - $spine_min, $spine_max - $tile_min)}] \
-        [lindex $spine_pins [lsearch -exact -real $times $spine_max]]
+        [lindex $spine_pins [lsearch -exact -real $times $spine_max]] \
+        [lindex $spine_pins [lsearch -exact -real $times $spine_min]]
 }
 
-# Try one leaf's SLVT flavour, and keep it if the gap narrows
-proc try_faster_leaf {leaf tile spine_pins skew} {
-    set master [[$leaf getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master]} {
-        return [list $skew ""]
-    }
-    $leaf swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
-    lassign [port_skew $tile $spine_pins] narrower
-    $leaf swapMaster [[ord::get_db] findMaster $master]
-    list $narrower $leaf
+# Try the other flavour of a clock buffer, and give the gap it leaves
+proc try_flavour {inst tile spine_pins} {
+    set master [[$inst getMaster] getName]
+    set other [expr {[string match *_SL $master] ? [regsub {_SL$} $master _L] : [regsub {_L$} $master _SL]}]
+    $inst swapMaster [[ord::get_db] findMaster $other]
+    set gap [lindex [port_skew $tile $spine_pins] 0]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    return $gap
 }
 
 set port_skew_aim 15.0
 foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     set name [get_full_name $tile]
     set spine_pins [spine_clock_pins $name]
-    lassign [port_skew $name $spine_pins] skew latest
+    lassign [port_skew $name $spine_pins] skew latest earliest
     puts [format "clock eco: %s port register skew %.1f ps" $name $skew]
     while {$skew > $port_skew_aim} {
-        # Speed up the latest spine register, or else the tile itself
-        set spine_leaf [[[[$block findITerm [get_full_name $latest]] getNet] getFirstOutput] getInst]
+        # Try the leaves of the latest and earliest spine registers, the
+        # tile's delay buffer and the leaf ahead of it
         set delay [[[[$block findITerm $name/core_clk] getNet] getFirstOutput] getInst]
-        set tile_leaf [[[[$delay findITerm A] getNet] getFirstOutput] getInst]
-        set best_skew $skew
+        set candidates [list $delay [[[[$delay findITerm A] getNet] getFirstOutput] getInst]]
+        foreach pin [list $latest $earliest] {
+            lappend candidates [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+        }
         set best ""
-        foreach leaf [list $spine_leaf $tile_leaf] {
-            lassign [try_faster_leaf $leaf $name $spine_pins $skew] narrower candidate
-            if {$candidate ne "" && $narrower < $best_skew} {
-                set best_skew $narrower
-                set best $candidate
+        set best_skew $skew
+        foreach inst [lsort -unique $candidates] {
+            set gap [try_flavour $inst $name $spine_pins]
+            if {$gap < $best_skew - 0.1} {
+                set best $inst
+                set best_skew $gap
             }
         }
         if {$best eq ""} {
             break
         }
         set master [[$best getMaster] getName]
-        $best swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
-        lassign [port_skew $name $spine_pins] skew latest
-        puts [format "clock eco: %s takes %s_SL, %s port register skew %.1f ps" \
-            [$best getName] [regsub {_L$} $master ""] $name $skew]
+        set other [expr {[string match *_SL $master] ? [regsub {_SL$} $master _L] : [regsub {_L$} $master _SL]}]
+        $best swapMaster [[ord::get_db] findMaster $other]
+        lassign [port_skew $name $spine_pins] skew latest earliest
+        puts [format "clock eco: %s takes %s, %s port register skew %.1f ps" [$best getName] $other $name $skew]
     }
 }
 
