@@ -120,8 +120,8 @@ $(TILE)/place.png: $(TILE)/place.odb flow/common/picture.tcl
 
 # Clock trees, then setup and hold repair on both corners
 STAGE_COMMON := flow/common/corners.tcl flow/common/stage_report.tcl constraints/qdec_tile.flow.sdc
-$(TILE)/cts.inputs: $(TILE)/place.odb flow/tile/cts.tcl flow/common/clock_nets.tcl flow/common/port_latency.tcl \
-    tools/pnr_hooks.tcl $(STAGE_COMMON) $(TILE_SDC) $(FLOW_LIBS_FF) FORCE
+$(TILE)/cts.inputs: $(TILE)/place.odb flow/tile/cts.tcl flow/common/clock_nets.tcl flow/common/scan_order.tcl \
+    flow/common/port_latency.tcl tools/pnr_hooks.tcl $(STAGE_COMMON) $(TILE_SDC) $(FLOW_LIBS_FF) FORCE
 	$(stamp)
 
 $(TILE)/cts.odb: $(TILE)/cts.inputs
@@ -280,7 +280,7 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 # Clock trees, then setup and hold repair on both corners
 TOP_STAGE_COMMON := flow/top/settings.tcl flow/common/corners.tcl flow/common/stage_report.tcl \
   flow/top/clock_report.tcl tools/pnr_top_hooks.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF)
-$(TOP)/cts.inputs: $(TOP)/place.odb flow/top/cts.tcl $(TOP_STAGE_COMMON) FORCE
+$(TOP)/cts.inputs: $(TOP)/place.odb flow/top/cts.tcl flow/common/scan_order.tcl $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs

@@ -42,6 +42,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 source flow/common/clock_nets.tcl
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L
 
+# Order each chain by clock leaf, before hold repair sees the links
+source flow/common/scan_order.tcl
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/qdec_tile.flow.sdc

@@ -52,6 +52,9 @@ foreach sram $srams {
     puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Order each chain by clock leaf, before hold repair sees the links
+source flow/common/scan_order.tcl
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/qdec_top.flow.sdc
