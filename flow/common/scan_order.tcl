@@ -1,17 +1,15 @@
-# Scan chain order by clock leaf
+# Scan chain order by clock tree
 
-# Each chain keeps its flops, ports and lanes from the stitch at global
-# placement. Within a chain, the flops of one clock leaf are linked one
-# after another, so that a scan link starts and ends under one leaf buffer.
-# A link between two leaves keeps the clock paths below their common
-# buffer apart, and derates and uncertainty there leave less hold than
-# the flop's own clock-to-output gives.
+# Each chain keeps its flops and ports from the stitch at global
+# placement, and is linked again in the order of the clock tree, so that
+# a scan link runs between flops under one leaf or under sibling leaves.
+# Below the last buffer that two flops share, the early and late derates
+# and the hold uncertainty take more than the scan flop's clock-to-QN, and
+# hold repair would buffer the link.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set lane_width [expr {$scan_lane_width * $dbu}]
 
-# Find the cell that drives a net, or NULL
+# Find the pin that drives a net, or NULL
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -23,7 +21,9 @@ proc net_driver {net} {
 
 # Walk a chain back from its scan_out port. Return the net that feeds the
 # first flop's SI, the pin that reads the last flop's QN, the flops in
-# chain order, and the buffers that repair put between the links.
+# chain order, and the buffers that repair put between the links. Those
+# buffers are dropped from the new links, so a link with an odd number of
+# inverters stops the run.
 proc chain_walk {chain} {
   global block
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -31,6 +31,7 @@ proc chain_walk {chain} {
   set tail $port
   set flops {}
   set buffers {}
+  set inverters 0
   while 1 {
     if {[llength [$net getBTerms]] > 0 && [lindex [$net getBTerms] 0] ne $port} {
       break
@@ -42,6 +43,10 @@ proc chain_walk {chain} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      if {$inverters % 2} {
+        error "scan chain $chain: the link into [[lindex $flops end] getName] inverts"
+      }
+      set inverters 0
       lappend flops $inst
       set head [[$inst findITerm SI] getNet]
       set net $head
@@ -55,8 +60,14 @@ proc chain_walk {chain} {
       set tail $input
     } else {
       lappend buffers $inst
+      if {[string match *INV* $master]} {
+        incr inverters
+      }
     }
     set net [$input getNet]
+  }
+  if {$inverters % 2} {
+    error "scan chain $chain: the link from scan_in\[$chain\] inverts"
   }
   return [list $head $tail [lreverse $flops] $buffers]
 }
@@ -91,57 +102,131 @@ proc chain_units {flops} {
       lappend ordered $flop
     }
     set count [llength $ordered]
-    set leaf [[[lindex $ordered 0] findITerm CLK] getNet]
-    lappend result [list [expr {$x / $count}] [expr {$y / $count}] $ordered [$leaf getName]]
+    lappend result [list [expr {$x / $count}] [expr {$y / $count}] $ordered]
   }
   return $result
 }
 
-# Gather units by clock leaf, and place each leaf at the mean of its units
-proc leaf_groups {units} {
-  set groups {}
+# List the clock nets from the port down to a leaf
+proc clock_path {net} {
+  global clock_paths
+  set name [$net getName]
+  if {[info exists clock_paths($name)]} {
+    return $clock_paths($name)
+  }
+  set path [list $name]
+  set current $net
+  while {[llength [$current getBTerms]] == 0} {
+    set driver [net_driver $current]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set current [$input getNet]
+    set path [linsert $path 0 [$current getName]]
+  }
+  set clock_paths($name) $path
+  return $path
+}
+
+# Sum the places of the units below a clock net
+proc subtree_place {node} {
+  global tree_children tree_units tree_place
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach unit $tree_units($node) {
+    set x [expr {$x + [lindex $unit 0]}]
+    set y [expr {$y + [lindex $unit 1]}]
+    incr count
+  }
+  foreach child $tree_children($node) {
+    lassign [subtree_place $child] child_x child_y child_count
+    set x [expr {$x + $child_x}]
+    set y [expr {$y + $child_y}]
+    incr count $child_count
+  }
+  set tree_place($node) [list [expr {$x / $count}] [expr {$y / $count}]]
+  return [list $x $y $count]
+}
+
+# Visit the units and subtrees of a clock net, always the nearest next.
+# A subtree is finished before the next one starts.
+proc tree_visit {node} {
+  global tree_children tree_units tree_place tree_point tree_order
+  set items {}
+  foreach unit $tree_units($node) {
+    lappend items [list [lindex $unit 0] [lindex $unit 1] unit $unit]
+  }
+  foreach child $tree_children($node) {
+    lappend items [list {*}$tree_place($child) node $child]
+  }
+  while {[llength $items] > 0} {
+    lassign $tree_point x y
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] item_x item_y kind content
+    set items [lreplace $items $best $best]
+    if {$kind eq "node"} {
+      tree_visit $content
+    } else {
+      lappend tree_order {*}[lindex $content 2]
+      set tree_point [[lindex $content 2 end] getLocation]
+    }
+  }
+}
+
+# Order the units of a chain by the clock tree, from the flop nearest the
+# scan input
+proc tree_order {units start} {
+  global tree_children tree_units tree_place tree_point tree_order
+  array unset tree_children
+  array unset tree_units
+  array unset tree_place
+  set root ""
   foreach unit $units {
-    dict lappend groups [lindex $unit 3] $unit
-  }
-  set result {}
-  dict for {leaf members} $groups {
-    set x 0.0
-    set y 0.0
-    foreach unit $members {
-      set x [expr {$x + [lindex $unit 0]}]
-      set y [expr {$y + [lindex $unit 1]}]
+    set path [clock_path [[[lindex $unit 2 0] findITerm CLK] getNet]]
+    if {$root eq ""} {
+      set root [lindex $path 0]
+    } elseif {[lindex $path 0] ne $root} {
+      error "scan chain with flops of [lindex $path 0] and $root"
     }
-    set count [llength $members]
-    lappend result [list [expr {$x / $count}] [expr {$y / $count}] $members $leaf]
-  }
-  return $result
-}
-
-# Order leaves along vertical lanes, alternately up and down, as the
-# stitch does, and the units of each leaf in the direction of its lane
-proc leaf_order {groups} {
-  global lane_width
-  set xs [lmap group $groups { lindex $group 0 }]
-  set low [tcl::mathfunc::min {*}$xs]
-  set high [tcl::mathfunc::max {*}$xs]
-  set lanes [expr {2 * max(1, int(ceil(($high - $low) / (2.0 * $lane_width))))}]
-  set step [expr {($high - $low) / $lanes + 1}]
-  set ordered {}
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set members {}
-    foreach group $groups {
-      if {int(([lindex $group 0] - $low) / $step) == $lane} {
-        lappend members $group
+    foreach node $path {
+      if {![info exists tree_children($node)]} {
+        set tree_children($node) {}
+        set tree_units($node) {}
       }
     }
-    set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
-    foreach group [lsort -real $direction -index 1 $members] {
-      foreach unit [lsort -real $direction -index 1 [lindex $group 2]] {
-        lappend ordered {*}[lindex $unit 2]
+    for {set level 1} {$level < [llength $path]} {incr level} {
+      set parent [lindex $path [expr {$level - 1}]]
+      set child [lindex $path $level]
+      if {$child ni $tree_children($parent)} {
+        lappend tree_children($parent) $child
       }
     }
+    lappend tree_units([lindex $path end]) $unit
   }
-  return $ordered
+  subtree_place $root
+  set tree_point $start
+  set tree_order {}
+  tree_visit $root
+  return $tree_order
 }
 
 # Link the flops in the new order, and remove repair buffers that fed
@@ -197,7 +282,12 @@ lappend chains $scan_ring_chain
 foreach chain $chains {
   lassign [chain_walk $chain] head tail flops buffers
   set before [leaf_changes $flops]
-  set ordered [leaf_order [leaf_groups [chain_units $flops]]]
+  set start [[lindex $flops 0] getLocation]
+  set driver [net_driver $head]
+  if {$driver ne "NULL"} {
+    set start [[$driver getInst] getLocation]
+  }
+  set ordered [tree_order [chain_units $flops] $start]
   if {[llength $ordered] != [llength $flops]} {
     error "scan chain $chain: [llength $ordered] flops ordered of [llength $flops]"
   }

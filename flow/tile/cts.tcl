@@ -42,7 +42,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 source flow/common/clock_nets.tcl
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L
 
-# Order each chain by clock leaf, before hold repair sees the links
+# Order each chain by the clock tree, before hold repair sees the links
 source flow/common/scan_order.tcl
 
 # Time the ports against the built tree

@@ -52,7 +52,7 @@ foreach sram $srams {
     puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
 }
 
-# Order each chain by clock leaf, before hold repair sees the links
+# Order each chain by the clock tree, before hold repair sees the links
 source flow/common/scan_order.tcl
 
 # Time the ports against the built tree
