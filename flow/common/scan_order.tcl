@@ -20,18 +20,27 @@ proc net_driver {net} {
 }
 
 # Walk a chain back from its scan_out port. Return the net that feeds the
-# first flop's SI, the pin that reads the last flop's QN, the flops in
-# chain order, and the buffers that repair put between the links. Those
-# buffers are dropped from the new links, so a link with an odd number of
-# inverters stops the run.
+# first flop's SI, the pin that reads the last flop's QN with the number of
+# inverters before it that stay behind, and the flops in chain order, each
+# with the pin that its new link connects and the number of inverters
+# from there to its SI.
+#
+# A link moves with its flop from the first cell that reads only that
+# link, so repair buffers of the old link stay in use and nothing is
+# deleted. Cells that other logic also reads stay where they are. The
+# same holds for the pin that reads the last flop, which is taken as near
+# scan_out as other logic allows.
 proc chain_walk {chain} {
   global block
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set tail $port
+  set tail_inverters 0
+  set own_path 1
   set flops {}
-  set buffers {}
-  set inverters 0
+  set feed ""
+  set feed_inverters 0
+  set shared_inverters 0
   while 1 {
     if {[llength [$net getBTerms]] > 0 && [lindex [$net getBTerms] 0] ne $port} {
       break
@@ -43,33 +52,49 @@ proc chain_walk {chain} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
-      if {$inverters % 2} {
-        error "scan chain $chain: the link into [[lindex $flops end] getName] inverts"
+      if {[llength $flops] > 0} {
+        if {($feed_inverters + $shared_inverters) % 2} {
+          error "scan chain $chain: the link into [[lindex $flops end 0] getName] inverts"
+        }
+        lset flops end 1 $feed
+        lset flops end 2 $feed_inverters
       }
-      set inverters 0
-      lappend flops $inst
-      set head [[$inst findITerm SI] getNet]
-      set net $head
+      set feed [$inst findITerm SI]
+      lappend flops [list $inst $feed 0]
+      set feed_inverters 0
+      set shared_inverters 0
+      set own_path 1
+      set net [$feed getNet]
       continue
     }
     set input [$inst findITerm A]
     if {$input eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       error "scan chain $chain: [$inst getName] ($master) on the chain"
     }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    set own_path [expr {$own_path && $loads == 1}]
+    set inverting [string match *INV* $master]
     if {[llength $flops] == 0} {
-      set tail $input
-    } else {
-      lappend buffers $inst
-      if {[string match *INV* $master]} {
-        incr inverters
+      if {$own_path} {
+        set tail $input
+      } else {
+        incr tail_inverters $inverting
       }
+    } elseif {$own_path} {
+      set feed $input
+      incr feed_inverters $inverting
+    } else {
+      incr shared_inverters $inverting
     }
     set net [$input getNet]
   }
-  if {$inverters % 2} {
+
+  # Keep the first flop's input path at the port
+  if {($feed_inverters + $shared_inverters) % 2} {
     error "scan chain $chain: the link from scan_in\[$chain\] inverts"
   }
-  return [list $head $tail [lreverse $flops] $buffers]
+  set head [[lindex $flops end 1] getNet]
+  return [list $head $tail $tail_inverters [lreverse $flops]]
 }
 
 # Split a chain into units that stay whole. The stages of one synchronizer
@@ -229,31 +254,53 @@ proc tree_order {units start} {
   return $tree_order
 }
 
-# Link the flops in the new order, and remove repair buffers that fed
-# only the old links
-proc chain_relink {chain head tail flops buffers} {
+# Put an inverter on the way to a pin, next to a flop
+proc relink_inverter {prefix net pin flop} {
   global block
-  foreach flop $flops {
-    [$flop findITerm SI] disconnect
+  set index 0
+  while {[$block findInst "${prefix}_$index"] ne "NULL"} {
+    incr index
+  }
+  set name "${prefix}_$index"
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block "${name}_output"]
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $output
+  lassign [$flop getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  $pin disconnect
+  $pin connect $output
+}
+
+# Link the flops in the new order. Where a link that moves with its flop
+# inverts, or the old output path inverted on cells that stay behind, an
+# inverter keeps the link and scan_out in step with scan_in.
+proc chain_relink {chain head tail tail_inverters ordered feeds} {
+  foreach flop $ordered {
+    lassign [dict get $feeds $flop] pin inverters
+    $pin disconnect
   }
   set previous $head
-  foreach flop $flops {
-    [$flop findITerm SI] connect $previous
+  set added 0
+  foreach flop $ordered {
+    lassign [dict get $feeds $flop] pin inverters
+    if {$inverters % 2} {
+      relink_inverter "scan_link_inverter_$chain" $previous $pin $flop
+      incr added
+    } else {
+      $pin connect $previous
+    }
     set previous [[$flop findITerm QN] getNet]
   }
   $tail disconnect
-  $tail connect $previous
-
-  set removed 0
-  foreach buffer $buffers {
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      incr removed
-    }
+  if {$tail_inverters % 2} {
+    relink_inverter "scan_out_inverter_$chain" $previous $tail [lindex $ordered end]
+    incr added
+  } else {
+    $tail connect $previous
   }
-  return $removed
+  return $added
 }
 
 # Count the links whose two flops sit under different clock leaves
@@ -280,7 +327,14 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
 lappend chains $scan_ring_chain
 
 foreach chain $chains {
-  lassign [chain_walk $chain] head tail flops buffers
+  lassign [chain_walk $chain] head tail tail_inverters links
+  set flops {}
+  set feeds {}
+  foreach link $links {
+    lassign $link flop pin inverters
+    lappend flops $flop
+    dict set feeds $flop [list $pin $inverters]
+  }
   set before [leaf_changes $flops]
   set start [[lindex $flops 0] getLocation]
   set driver [net_driver $head]
@@ -294,6 +348,6 @@ foreach chain $chains {
   if {[regexp {sync\.sample} [[lindex $ordered end] getName]]} {
     error "scan chain $chain ends on [[lindex $ordered end] getName]"
   }
-  set removed [chain_relink $chain $head $tail $ordered $buffers]
-  puts "Scan chain $chain: [llength $ordered] flops, leaf changes $before before and [leaf_changes $ordered] after, $removed link buffers removed"
+  set added [chain_relink $chain $head $tail $tail_inverters $ordered $feeds]
+  puts "Scan chain $chain: [llength $ordered] flops, leaf changes $before before and [leaf_changes $ordered] after, $added inverters added"
 }
