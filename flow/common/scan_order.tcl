@@ -1,12 +1,5 @@
 # Scan chain order by clock tree
 
-# Each chain keeps its flops and ports from the stitch at global
-# placement, and is linked again in the order of the clock tree, so that
-# a scan link runs between flops under one leaf or under sibling leaves.
-# Below the last buffer that two flops share, the early and late derates
-# and the hold uncertainty take more than the scan flop's clock-to-QN, and
-# hold repair would buffer the link.
-
 set block [ord::get_db_block]
 
 # Find the pin that drives a net, or NULL
@@ -218,7 +211,10 @@ proc tree_visit {node} {
 }
 
 # Order the units of a chain by the clock tree, from the flop nearest the
-# scan input
+# scan input. Two flops linked across leaves keep the clock paths below
+# their last common buffer apart, and the derates and hold uncertainty
+# there take more than the scan flop's clock-to-QN, so hold repair would
+# buffer the link. Under one leaf or sibling leaves it mostly meets hold.
 proc tree_order {units start} {
   global tree_children tree_units tree_place tree_point tree_order
   array unset tree_children
@@ -317,6 +313,7 @@ proc leaf_changes {flops} {
   return $changes
 }
 
+# Relink every chain, keeping its flops and ports from the stitch
 if {![info exists scan_first_chain]} {
   set scan_first_chain 0
 }
