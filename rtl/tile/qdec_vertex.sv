@@ -45,7 +45,8 @@ module qdec_vertex
   output logic [EDGE_W-1:0]    pedge,
   output logic                 free,
   output logic [DATA_W-1:0]    record0,
-  output logic [DATA_W-1:0]    record1
+  output logic [DATA_W-1:0]    record1,
+  output logic                 update
 );
 
   localparam logic [EDGE_W-1:0] PEDGE_NONE = 8'hff;
@@ -66,6 +67,10 @@ module qdec_vertex
   logic [NODE_W-1:0]  node_next;
   logic [OWNER_W-1:0] owner_next;
   logic [EDGE_W-1:0]  pedge_next;
+  logic               dual_enable;
+  logic               pointer_enable;
+  logic               dual_clk;
+  logic               pointer_clk;
   logic               record0_enable;
   logic               record1_enable;
   logic               record0_clk;
@@ -161,10 +166,43 @@ module qdec_vertex
     end
   end
 
-  always_ff @(posedge clk) begin
-    defect <= defect_next;
+  // Each enable covers every write of the next-state logic above, which
+  // holds the value whenever a gate opens without a change. The defect flag
+  // shares the pointer gate.
+  assign dual_enable = stepping || clear || (absorb && free);
+  assign pointer_enable = releasing
+                          || clear
+                          || (set_speed && node_matches)
+                          || (set_node && node_matches)
+                          || (set_node_owner && node_matches && owner_matches)
+                          || (absorb && free)
+                          || load
+                          || (toggle_defect && addressed)
+                          || push_toggle
+                          || !rst_n;
+  assign update = dual_enable || pointer_enable;
+
+  qdec_clock_gate u_dual_gate (
+    .clk(clk),
+    .enable(dual_enable),
+    .scan_en(scan_en),
+    .gated_clk(dual_clk)
+  );
+
+  qdec_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_enable),
+    .scan_en(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge dual_clk) begin
     grown <= grown_next;
     grown_saturated <= (|grown_next[GROWN_W-1:SAT_W]) ? '1 : grown_next[SAT_W-1:0];
+  end
+
+  always_ff @(posedge pointer_clk) begin
+    defect <= defect_next;
     speed <= speed_next;
     node <= node_next;
     owner <= owner_next;
