@@ -7,6 +7,8 @@ module qdec_edge
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                check_clk,
+  input  logic                flip_clk,
 
   // working weight
   input  logic                weight_clk,
@@ -146,7 +148,7 @@ module qdec_edge
   assign link = exists && tight && ((u_in_a && v_in_b) || (u_in_b && v_in_a));
 
   // register the check
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     limit <= limit_next;
     selected <= find_link ? link : conflict;
     absorb_u <= absorb_u_check;
@@ -154,7 +156,7 @@ module qdec_edge
 
   // A forward edge's far-end flag leaves the tile on the east link, so it
   // carries the one-shot grow check or the pushed flip bit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (FORWARD) begin
       absorb_v <= rst_n && ((grow_check && absorb_v_check) || (push && flip));
     end else begin
@@ -163,7 +165,7 @@ module qdec_edge
   end
 
   // keep the correction flip bit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flip_clk) begin
     if (flip_clear) begin
       flip <= 1'b0;
     end else if (flip_toggle) begin

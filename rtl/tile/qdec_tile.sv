@@ -72,6 +72,8 @@ module qdec_tile
   localparam int WEIGHT_GROUP = 16;
   localparam int WEIGHT_GROUPS = (NUM_EDGES + WEIGHT_GROUP - 1) / WEIGHT_GROUP;
   localparam int FLIP_GROUPS = (NUM_EDGES + 15) / 16;
+  localparam int CHECK_GROUP = 16;
+  localparam int CHECK_GROUPS = (NUM_LOCAL_EDGES + CHECK_GROUP - 1) / CHECK_GROUP;
 
   // Absorption candidates of a vertex, in pedge order: its own edges by
   // index, then the west neighbour's forward edges as NUM_EDGES + k.
@@ -168,6 +170,7 @@ module qdec_tile
   logic [NUM_VERTICES-1:0][DATA_W-1:0]   record0;
   logic [NUM_VERTICES-1:0][DATA_W-1:0]   record1;
   logic [NUM_VERTICES-1:0]               absorbed;
+  logic [NUM_VERTICES-1:0]               vertex_update;
 
   // neighbour shadows
   logic [POINTER_LINK_W-1:0]             pointer_out;
@@ -198,6 +201,11 @@ module qdec_tile
   logic [15:0]                           trace_flip_low;
   logic [FLIP_GROUPS-1:0]                flip_command_high;
   logic [15:0]                           flip_command_low;
+  logic [FLIP_GROUPS-1:0]                flip_enable;
+  logic [FLIP_GROUPS-1:0]                flip_clk;
+  logic                                  check_update;
+  logic                                  check_enable;
+  logic [CHECK_GROUPS-1:0]               check_clk;
 
   // weights and ring
   logic                                  frozen;
@@ -406,7 +414,8 @@ module qdec_tile
       .pedge(pedge[x]),
       .free(free[x]),
       .record0(record0[x]),
-      .record1(record1[x])
+      .record1(record1[x]),
+      .update(vertex_update[x])
     );
 
     // match the find-link nodes
@@ -463,6 +472,38 @@ module qdec_tile
     assign flip_command_low[i] = command_index[3:0] == 4'(i);
   end
 
+  // gate the flip bits by group of 16 edges
+  for (genvar g = 0; g < FLIP_GROUPS; g++) begin : g_flip_gate
+    assign flip_enable[g] = clear || trace_flip_high[g] || flip_command_high[g];
+
+    qdec_clock_gate u_flip_gate (
+      .clk(core_clk),
+      .enable(flip_enable[g]),
+      .scan_en(scan_en),
+      .gated_clk(flip_clk[g])
+    );
+  end
+
+  // A local edge's check reads only this tile's vertex registers, its
+  // weight and the find-link operands, so its result can change only in the
+  // cycle after one of them was written, and while a find-link runs. Forward
+  // edges read the east link, whose changes this tile cannot see, so their
+  // checks stay on the free clock.
+  always_ff @(posedge core_clk) begin
+    check_update <= (|vertex_update) || weight_enable || !core_reset_n || find_link;
+  end
+
+  assign check_enable = check_update || find_link;
+
+  for (genvar g = 0; g < CHECK_GROUPS; g++) begin : g_check_gate
+    qdec_clock_gate u_check_gate (
+      .clk(core_clk),
+      .enable(check_enable),
+      .scan_en(scan_en),
+      .gated_clk(check_clk[g])
+    );
+  end
+
   // build the edge elements
   for (genvar e = 0; e < NUM_EDGES; e++) begin : g_edge
     localparam int U = int'(EDGE_U[e][VERTEX_W-1:0]);
@@ -477,6 +518,7 @@ module qdec_tile
     logic               v_in_a;
     logic               v_in_b;
     logic               flip_toggle;
+    logic               edge_check_clk;
 
     // select the far endpoint
     if (EDGE_KIND[e] == EDGE_KIND_SPACE) begin : g_space
@@ -508,6 +550,12 @@ module qdec_tile
       assign east_cross_out[e-NUM_LOCAL_EDGES] = absorb_v[e];
     end
 
+    if (FORWARD) begin : g_free_check
+      assign edge_check_clk = core_clk;
+    end else begin : g_gated_check
+      assign edge_check_clk = check_clk[e/CHECK_GROUP];
+    end
+
     assign flip_toggle = (trace_flip_high[e/16] && trace_flip_low[e%16])
                          ^ (flip_command_high[e/16] && flip_command_low[e%16]);
 
@@ -516,6 +564,8 @@ module qdec_tile
     ) u_edge (
       .clk(core_clk),
       .rst_n(core_reset_n),
+      .check_clk(edge_check_clk),
+      .flip_clk(flip_clk[e/16]),
       .weight_clk(weight_clk[e/WEIGHT_GROUP]),
       .weight_loaded(weight_loaded[e/WEIGHT_GROUP]),
       .ring_weight(ring_weight[e][RING_W-1:1]),
