@@ -24,7 +24,15 @@ check_run -allow {LPN-0006}
 
 # Repair timing on extracted wires. Each round routes what it changed and
 # extracts again, and a round that makes timing worse is taken back.
+# Hold is padded only at ends that miss the margin: by default the repair
+# also pads ends that meet it narrowly, which put hundreds of buffers on
+# the tile's pointer inputs that the extracted layout then met by 20 ps.
 proc routed_timing_repair {rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -hold_args {-hold_missed_only}
+}
+
+# Repair hold to a margin, padding only the ends that miss it
+proc repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
