@@ -55,7 +55,7 @@ estimate_parasitics -placement
 set setup_margin 10
 set hold_margin 6
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement
