@@ -14,15 +14,6 @@ if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_d
 estimate_parasitics -placement
 repair_design
 
-# Repair setup here, on ideal clocks, to no margin and without pin swaps or
-# new logic. Left to the clock tree stage, 1,408 endpoints failed by up to
-# 195 ps there (link inputs into the vertices, the duals into the edge
-# checks), and that repair added 876 buffers and rebuilt 570 cones, since it
-# also tears down the slew buffers above. Sizing here closes nearly all of
-# it, so the later repair has only the tree's own losses left, at the clock
-# gate enables and the ports.
-repair_timing -setup -skip_pin_swap -setup_margin 0
-
 detailed_placement
 check_placement
 global_connect
