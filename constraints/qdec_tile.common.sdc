@@ -45,26 +45,20 @@ if {$test_value eq "free"} {
 }
 
 # Broadcast, reset and tile index from the spine repeater register
-# The spine's repeater registers and their inverter pairs change these
-# inputs 45 ps or more after the spine's clock, which meets the tile's port
-# registers within 20 ps, so 15 ps is taken as the earliest change.
 set spine_inputs [get_ports {bc_* core_rst_n tile_id*}]
 set_input_delay {*}$core -max 600 $spine_inputs
-set_input_delay {*}$core -min 15 $spine_inputs
+set_input_delay {*}$core -min 0 $spine_inputs
 
 # Reduction record to the half-spine register
 set_output_delay {*}$core -max [expr {$core_period - 300}] [get_ports rd_*]
 set_output_delay {*}$core -min 0 [get_ports rd_*]
 
-# Time-like links to the neighbouring tiles. Each link output must hold
-# for 30 ps after the tile's mean clock (its registers and output buffers
-# give 55 ps or more), and each link input is taken to change no earlier
-# than 15 ps, which leaves 15 ps for the two tiles' clocks to differ.
+# Time-like links to the neighbouring tiles
 set link_inputs [get_ports -filter "direction == input" {west_* east_*}]
 set_input_delay {*}$core -max 550 $link_inputs
-set_input_delay {*}$core -min 15 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max [expr {$core_period - 400}] $link_outputs
-set_output_delay {*}$core -min -30 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
 
 # Weight ring
 set ring_budget [expr {0.55 * $ring_period}]

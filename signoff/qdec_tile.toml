@@ -21,11 +21,11 @@ sdc = ["constraints/qdec_tile.shift.sdc"]
 # functional outputs take the longer cycle.
 [[timing.port]]
 name = ["bc_*", "core_rst_n", "tile_id*"]
-input_ns = [0.015, 0.6]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["west_*_in*", "east_*_in*"]
-input_ns = [0.015, 0.55]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["west_*_out*", "east_*_out*"]
