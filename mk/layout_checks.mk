@@ -64,7 +64,8 @@ CHECK_TARGET_ARGS = --tile-def $(CHECK_TILE)/final.def --top-def $(CHECK_TOP)/fi
   --tile-netlist $(CHECK_TILE)/final.v --top-netlist $(CHECK_TOP)/final.v --top-synth $(CHECK_TOP)/synth/qdec_top.v \
   --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef views/tile_monitor.lef --record $(CHECK_TILE)/floorplan.json \
-  --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF)
+  --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) --pending $(CHECK_PENDING)
+CHECK_PENDING ?= signoff/pending
 
 check-targets: $(FLAT)/func_slow/session.log $(FLAT)/func_fast/session.log
 	$(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) \
@@ -122,4 +123,11 @@ checks-layout-selftest: $(FLAT)/inputs/limits.tcl ir-maps-selftest
 	  echo "selftest: FAIL, the target check passed a 30 mV drop at a tile"; exit 1; fi
 	grep -q 'FAIL  combined static drop on VDD' $(SELFTEST)/pulled_node.txt
 	@echo "selftest: the target check failed on the combined drop, as it must"
+	@echo "selftest: targets with a met target listed as pending"
+	{ cat $(CHECK_PENDING); echo "tile_power a listed miss of a target that is met"; } > $(SELFTEST)/stale_pending
+	if $(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) --pending $(SELFTEST)/stale_pending \
+	    --out $(SELFTEST)/stale_pending.txt > $(SELFTEST)/stale_pending.log; then \
+	  echo "selftest: FAIL, the target check passed a stale pending row"; exit 1; fi
+	grep -q 'FAIL  tile power .* still listed as tile_power' $(SELFTEST)/stale_pending.txt
+	@echo "selftest: the target check failed on the stale pending row, as it must"
 	@echo "selftest: PASS"

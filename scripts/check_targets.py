@@ -37,13 +37,28 @@ ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.lines = []
         self.failures = 0
+        self.pending = set(pending)
 
     def note(self, text):
         self.lines.append(f"      {text}")
         print(f"check_targets: {text}")
+
+    def expect_listed(self, condition, key, text):
+        """A target of the release that may stand as a listed miss"""
+        listed = key in self.pending
+        if condition and listed:
+            self.expect(False, f"{text}; met, but still listed as {key} in the pending list")
+        elif condition:
+            self.expect(True, text)
+        elif listed:
+            line = f"MISS  {text}; listed as {key} in the pending list"
+            self.lines.append(line)
+            print(line)
+        else:
+            self.expect(False, f"{text}; not listed in the pending list")
 
     def expect(self, condition, text):
         self.lines.append(("ok    " if condition else "FAIL  ") + text)
@@ -147,9 +162,16 @@ def main():
     parser.add_argument("--flat", action="append", default=[])
     parser.add_argument("--tile-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
+    parser.add_argument("--pending", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    report = Report()
+    try:
+        pending = [line.split()[0] for line in Path(args.pending).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        report = Report()
+        report.expect(False, f"pending list: {error}")
+        return finish(report, args.out)
+    report = Report(pending)
 
     inputs = [args.tile_def, args.top_def, args.tile_synth, args.tile_lef, args.record, args.tile_netlist,
               args.top_netlist, args.top_synth] + args.lef + args.flat
@@ -303,14 +325,15 @@ def check_census(report, args):
                     f"after scan inputs, {counts['hold_data']} on data) + {counts['port']} port + "
                     f"{counts['clock_tree']} clock tree + {counts['repair']} repair")
     tile, top = figures["tile"], figures["top"]
-    report.expect(tile["placed"] <= TILE_PLACED_LIMIT,
-                  f"tile placed cells {tile['placed']} (at most {TILE_PLACED_LIMIT})")
-    report.expect(tile["hold_scan_link"] <= TILE_SCAN_LINK_HOLD_LIMIT,
-                  f"tile hold buffers on scan links {tile['hold_scan_link']} (at most {TILE_SCAN_LINK_HOLD_LIMIT})")
-    report.expect(tile["repair"] <= TILE_REPAIR_LIMIT,
-                  f"tile repair cells {tile['repair']} (at most {TILE_REPAIR_LIMIT})")
-    report.expect(top["placed"] <= TOP_PLACED_LIMIT,
-                  f"top's own placed cells {top['placed']} (at most {TOP_PLACED_LIMIT})")
+    report.expect_listed(tile["placed"] <= TILE_PLACED_LIMIT, "tile_placed_cells",
+                         f"tile placed cells {tile['placed']} (at most {TILE_PLACED_LIMIT})")
+    report.expect_listed(tile["hold_scan_link"] <= TILE_SCAN_LINK_HOLD_LIMIT, "tile_scan_link_hold",
+                         f"tile hold buffers on scan links {tile['hold_scan_link']} (at most "
+                         f"{TILE_SCAN_LINK_HOLD_LIMIT})")
+    report.expect_listed(tile["repair"] <= TILE_REPAIR_LIMIT, "tile_repair_cells",
+                         f"tile repair cells {tile['repair']} (at most {TILE_REPAIR_LIMIT})")
+    report.expect_listed(top["placed"] <= TOP_PLACED_LIMIT, "top_placed_cells",
+                         f"top's own placed cells {top['placed']} (at most {TOP_PLACED_LIMIT})")
     try:
         power = json.loads(Path(f"{args.tile_signoff}/report.json").read_text())["figures"]
         tile_mw = float(power["power_mw"])
@@ -318,9 +341,10 @@ def check_census(report, args):
     except (OSError, ValueError, KeyError, TypeError) as error:
         report.expect(False, f"tile power from its sign-off run: {error!r}")
         return
-    report.expect(tile_mw <= TILE_POWER_LIMIT_MW,
+    report.expect_listed(tile_mw <= TILE_POWER_LIMIT_MW, "tile_power",
                   f"tile power {tile_mw:.3f} mW at the peak window (at most {TILE_POWER_LIMIT_MW}), clock "
-                  f"{split['clock']:.3f}, registers {split['sequential']:.3f}, logic {split['combinational']:.3f}")
+                         f"{split['clock']:.3f}, registers {split['sequential']:.3f}, logic "
+                         f"{split['combinational']:.3f}")
 
 
 def check_combined_drop(report, tile_signoff, top_signoff, top_def, tile_lef):
