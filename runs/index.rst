@@ -28,6 +28,11 @@ T03    4d41362  top       sign-off     +70.8     0         9.2    0          0  
 R06    902c222  tile      sign-off     +28.1     0         9.3    0          0       5,913
 T04    902c222  top       sign-off     +70.8     0         9.2    0          0       79,280
 V01    902c222  both      release      +28.1     0         9.2    0          0       --
+R07    edd2dc7  tile      routed       +12.8     0         10.1   0          0       5,926
+T05    edd2dc7  top       routed       +60.4     0         9.1    0          0       79,156
+R08    2c8e2d9  tile      sign-off     +3.4      0         9.2    0          0       5,745
+T06    2c8e2d9  top       sign-off     +74.3     0         8.3    0          0       79,156
+V02    2c8e2d9  both      release      +3.4      0         8.3    0          0       --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -58,3 +63,10 @@ recorded the new figures. R06 and T04 are the whole sign-off runs of
 PASS, and V01 the release runs on that build (records R06, T04 and V01).
 V01's setup column gives the tile's and its hold the worse of the two
 levels.
+
+R07 and T05 are the series of layouts of release 1.1's area and power
+recovery at the tile and the top (records R07 and T05); their rows give the
+router's figures of the last layout of each series, which is the release
+build's. R08 and T06 are the whole sign-off runs of ``make signoff`` on a
+clean checkout of the release 1.1 commit, and V02 the release runs on that
+build (records R08, T06 and V02).
