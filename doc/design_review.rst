@@ -7,7 +7,9 @@ that breaks the plan as first written, how serious it is, what the
 specification does about it, and the test or run that covers it. Rows R1
 to R12 come from the first review and S1 to S6 from the second. Rows F1 to
 F9 come from the review of the first full sign-off pass of both levels,
-with the run that shows each fix. The bench runs are those of the
+with the run that shows each fix. Rows G1 to G10 come from the review of
+release 1.0 for area and power, and are closed or left open by release
+1.1. Row G11 comes from that release's own sign-off. The bench runs are those of the
 testbench chapter.
 
 .. list-table::
@@ -236,3 +238,100 @@ testbench chapter.
      - Both are given, and the 54% target is held at the synthesized
        area (Floorplan).
      - ``make check-floorplan``
+   * - G1
+     - The tile had 2,433 hold buffers on scan links and the top 447.
+       Chains were stitched by place before the tree, and a link between
+       two leaves missed hold by the derates and uncertainty on the clock
+       path below the last shared buffer, not by the scan input's hold
+       time or wire. Of the 1,159 hold buffers on data inputs, 1,069 sat
+       behind ports with a minimum input delay of 0.
+     - high
+     - The chains are ordered along the tree once it is built, and hold
+       repair pads only the ends that miss the margin: 102 on scan links
+       in the tile and 8 at the top. Minimum input delays of 15 ps moved
+       the data hold buffers to the top, so the budgets stay at 0.
+     - runs R07 and R08, ``make check-targets``
+   * - G2
+     - The tile had 2,059 repair buffers and inverters, built mostly by the
+       placer's own repair passes on a half-spread placement, about half
+       on the vertex state and the node's broadcast nets.
+     - medium
+     - The placer's passes are off. The clock gates of G4 then brought
+       setup repair at their enables after the tree, and three attempts
+       left 1,345 repair cells against 1,200 (listed as a miss).
+     - run R07, ``signoff/pending``
+   * - G3
+     - 2,761 repeaters on the two wrap links came from the default repair,
+       which judged them with the kit's average wire values.
+     - medium
+     - One planned BUFx4f per wrap net at the middle of the spine, derived
+       in the Floorplan chapter, and placement estimates wires on M4. The
+       top's own cells fell from 24,655 to 21,833.
+     - runs T05 and T06
+   * - G4
+     - Clock and registers drew 88% of the tile's 7.12 mW, with 6,570
+       flip-flops clocked every cycle while the vertex and edge state
+       changed in under 0.5% of cycles.
+     - medium
+     - Two gates per vertex (dual value, pointers), three for the local
+       edge checks and six for the flip bits, each on the RTL's own update
+       condition. The tile draws 4.50 mW; the forward edges stay ungated.
+     - the activity probe, runs R07 and R08
+   * - G5
+     - The peak window has 0.39% of vertex-cycles and 0.41% of edge-cycles
+       active, far below the requirements' peak, and no figure gave the
+       grid's headroom.
+     - medium
+     - The IR drop page gives the largest tile power at which each rail
+       meets its limit, a lower bound since static drop is linear in the
+       currents. The grid of release 1.0 stays.
+     - ``make ir-maps``, run V02
+   * - G6
+     - The hand-off constraints sourced the sign-off environment's clock
+       arrival helper, which a chip team does not have.
+     - medium
+     - Plain constraints per level, mode and corner with the reference pin
+       resolved at each corner, checked in a timer session without the
+       helper against sign-off to 0.1 ps.
+     - ``make handoff-check``, run V02
+   * - G7
+     - The abstracts marked ``core_clk`` and ``ring_clk`` as signal pins.
+     - low
+     - Both abstracts mark them USE CLOCK, and a check fails otherwise.
+     - ``make handoff-check-lef``
+   * - G8
+     - The README gave the combined drop at the tiles before the worst
+       point of the block and did not say how the SRAMs' power is counted.
+     - low
+     - The worst drop anywhere comes first, with the 4 mW that sign-off
+       adds to each SRAM's Liberty power.
+     - README
+   * - G9
+     - The tile's 2 um bins reached 100% along the spine-facing edge and
+       the top's 97% beside the history SRAM.
+     - low
+     - Neither block is a routing cause (the congestion map shows none
+       there). In the tile most of the hold buffers there sat on scan links
+       into the record registers, which G1 removed: bins at 95% or more
+       fell from 66 to 14. Padding the top's hold buffers gained little, so
+       they are not spread; its bins at 95% or more fell from 18 to 10 with
+       the planned wrap repeaters.
+     - runs R07 and T05, ``make pictures``
+   * - G10
+     - ``make signoff`` on a machine without matplotlib signed off both
+       levels but stopped at the IR maps and pictures.
+     - medium
+     - ``make signoff`` and CI install the Debian packages that the build
+       uses.
+     - ``scripts/install_packages.sh``, run V02
+   * - G11
+     - On the gated RTL the top's mutant check caught 25 of 30 mutants,
+       under its bar of 26. The gates changed the text that the draw comes
+       from, and two survivors are new draws: a stuck carry term of edge
+       63's slack adder and an inverted defect flag in the node's zero
+       test. The full ``directed`` and ``workload`` runs catch neither.
+     - medium
+     - None in release 1.1, whose testbench is locked. The catching cases
+       are listed for the next release, and the check stands in
+       ``signoff/pending``, so the top is not signed off.
+     - run T06, ``tb/pending.rst``
