@@ -162,7 +162,7 @@ at the slow corner, from a 160 ps input slew. ``BUFx4`` takes 89 ps
 and ``BUFx3`` gives 111 ps of slew at the same load, and ``BUFx6f`` gains
 little on a load this small. Because the wire itself adds only 10 to 25 ps
 per half, one stage is enough, and the link keeps well inside its cycle.
-On the routed top of commit 909ffc0 the worst wrap path runs:
+On the routed top of commit d535916 the worst wrap path runs:
 
 =================================== ========= ========= ==========
 Step                                Load (fF) Slew (ps) Delay (ps)

@@ -220,14 +220,21 @@ To get activity for your own power analysis, run the bench on the netlist
 with those plusargs and record switching activity between the two times,
 as the Power section of the specification describes.
 
-At that power, release 1.0 reads a static drop of 2.004% on VDD and 2.021%
-on VSS at the top (85.2 mW with its eight tiles) and 0.152% and 0.246%
-inside a tile (7.12 mW). ``make ir-maps`` draws the drop of each rail and
-level at 1.25 times that power, with the feed points and the worst point
-marked, and writes the table ``doc/ir_drop.rst``. The two levels' drops
-add at each tile's supply pins, and the worst combined drop at 1.25 times
-is 1.484% on VDD and 1.294% on VSS, against 3%. The figures rest on the
-typical-only SRAM models and are estimates to that extent.
+At that power, release 1.1 (commit 2c8e2d9, runs R08 and T06) reads a
+static drop of 1.879% on VDD and 1.990% on VSS at the top (63.9 mW with
+its eight tiles of 4.50 mW and three SRAMs of 6.82 mW each) and 0.194% and
+0.253% inside a tile. Release 1.0 read 2.004% and 2.021% at the top
+(85.2 mW) and 0.152% and 0.246% in a tile (7.12 mW). ``make ir-maps`` draws
+the drop of each rail and level at 1.25 times that power, with the feed
+points and the worst point marked, and writes the table
+``doc/ir_drop.rst``. The worst drop at 1.25 times anywhere is the top's
+own, 2.488% on VSS beside the history SRAM. The two levels' drops add at
+each tile's supply pins, and the worst combined drop there is 1.119% on
+VDD and 0.969% on VSS, against 3%. The page also gives the grid's
+headroom: the tiles could draw 5.42 mW each before any rail misses 3% at
+1.25 times, and 4.74 mW before the top's own 2.1% share at 1x, both lower
+bounds. The figures rest on the typical-only SRAM models and are
+estimates to that extent.
 
 Layers
 ------
@@ -415,23 +422,24 @@ OpenSTA (``direction == output``) that other timers spell otherwise. Each
 file's header names its pins.
 
 The pins and their insertion delay (midway between early and late) on
-the layouts of release 1.0 are below. Both modes give the same pins.
+the layouts of release 1.1 (commit 2c8e2d9) are below. Both modes give the
+same pins.
 
 =========== ============ ======== ============================================ ==========
 Level       Clock        Corner   Reference pin                                Arrival
 =========== ============ ======== ============================================ ==========
-qdec_tile   ``core_clk`` slow     ``g_vertex[20].u_vertex.speed[0]$_DFFE_PP_`` 182.5 ps
-qdec_tile   ``core_clk`` typical  ``g_edge[16].u_edge.weight_half[4]$_DFF_P_`` 134.2 ps
-qdec_tile   ``core_clk`` fast     ``g_vertex[8].u_vertex.speed[0]$_DFFE_PP_``  106.6 ps
-qdec_tile   ``ring_clk`` slow     ``g_ring[32].u_ring_stage.q[0]$_DFF_P_``     153.2 ps
-qdec_tile   ``ring_clk`` typical  ``g_ring[21].u_ring_stage.q[3]$_DFF_P_``     114.2 ps
-qdec_tile   ``ring_clk`` fast     ``g_ring[81].u_ring_stage.q[4]$_DFF_P_``     92.0 ps
-qdec_top    ``core_clk`` slow     ``u_bcast.bc_load[12]$_DFF_P_``              403.4 ps
-qdec_top    ``core_clk`` typical  ``u_ctrl.scan_pipe[65]$_SDFF_PP0_``          297.6 ps
-qdec_top    ``core_clk`` fast     ``u_ctrl.scan_pipe[89]$_SDFF_PP0_``          236.4 ps
-qdec_top    ``ring_clk`` slow     ``u_ring_ctrl.u_ack_sync.q$_SDFF_PP0_``      440.8 ps
-qdec_top    ``ring_clk`` typical  ``u_ring_ctrl.u_ack_sync.q$_SDFF_PP0_``      332.1 ps
-qdec_top    ``ring_clk`` fast     ``u_ring_ctrl.request_q$_SDFFE_PP0P_``       268.3 ps
+qdec_tile   ``core_clk`` slow     ``g_vertex[4].u_vertex.node[7]$_DFFE_PP_``   203.1 ps
+qdec_tile   ``core_clk`` typical  ``g_vertex[8].u_vertex.node[0]$_DFFE_PP_``   148.9 ps
+qdec_tile   ``core_clk`` fast     ``g_vertex[0].u_vertex.node[2]$_DFFE_PP_``   118.1 ps
+qdec_tile   ``ring_clk`` slow     ``g_ring[1].u_ring_stage.q[1]$_DFF_P_``      142.3 ps
+qdec_tile   ``ring_clk`` typical  ``g_ring[70].u_ring_stage.q[6]$_DFF_P_``     105.9 ps
+qdec_tile   ``ring_clk`` fast     ``g_ring[79].u_ring_stage.q[2]$_DFF_P_``     85.0 ps
+qdec_top    ``core_clk`` slow     ``u_ctrl.defects[114]$_SDFFE_PP0P_``         413.0 ps
+qdec_top    ``core_clk`` typical  ``u_ingress.beat_q[46]$_DFF_P_``             305.4 ps
+qdec_top    ``core_clk`` fast     ``u_ctrl.defects[10]$_SDFFE_PP0P_``          243.9 ps
+qdec_top    ``ring_clk`` slow     ``u_ring_ctrl.frozen_q$_SDFF_PP1_``          409.2 ps
+qdec_top    ``ring_clk`` typical  ``u_ring_ctrl.frozen_q$_SDFF_PP1_``          305.5 ps
+qdec_top    ``ring_clk`` fast     ``u_ring_ctrl.frozen_q$_SDFF_PP1_``          245.8 ps
 =========== ============ ======== ============================================ ==========
 
 Each pin is the ``CLK`` pin of the named register.
@@ -450,21 +458,22 @@ a session that stops before its last figure, and any warning of the
 timer other than the libraries' own and those for the fill, decap and
 tap cells, which have no timing view.
 
-On the layouts of release 1.0 (commit 902c222), ``make handoff-check``
-gave these worst slacks, each the same in sign-off and in the plain timer.
-No endpoint of the twelve sessions differed by more than 0.01 ps.
+On the layouts of release 1.1 (commit 2c8e2d9, the hand-off of ``make
+signoff`` in runs R08 and T06), ``make handoff-check`` gave these worst
+slacks, each the same in sign-off and in the plain timer. No endpoint of
+the twelve sessions differed by more than 0.01 ps.
 
 =========== ====== ======== ============ ============
 Level       Mode   Corner   Setup (ps)   Hold (ps)
 =========== ====== ======== ============ ============
-qdec_tile   func   slow     28.14        27.45
-qdec_tile   func   fast     178.10       9.25
-qdec_tile   shift  slow     80.40        27.45
-qdec_tile   shift  fast     178.10       9.25
-qdec_top    func   slow     70.83        25.64
-qdec_top    func   fast     340.07       9.20
-qdec_top    shift  slow     704.00       25.64
-qdec_top    shift  fast     831.55       9.20
+qdec_tile   func   slow     3.40         23.72
+qdec_tile   func   fast     173.78       9.25
+qdec_tile   shift  slow     83.74        23.72
+qdec_tile   shift  fast     173.78       9.25
+qdec_top    func   slow     74.33        20.98
+qdec_top    func   fast     341.84       8.32
+qdec_top    shift  slow     743.87       20.98
+qdec_top    shift  fast     854.14       8.32
 =========== ====== ======== ============ ============
 
 The typical corner agreed as well. ``make handoff-check-selftest`` shows

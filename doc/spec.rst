@@ -190,6 +190,46 @@ Top                             3,661     16,443
 The broadcast's cells include the inverters that drive the tiles' ``bc_*``
 inputs from its registers, and the committer's include its clock gate.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 took area and power out of layout (runs R07 and T05). The
+chains are ordered along the clock tree, hold repair pads only the ends
+that miss the margin, the placer's own repair passes are off, and the wrap
+links get one planned repeater per net. The tile's RTL adds two clock
+gates to each vertex element (one for the grown value and its saturated
+copy, one for the pointers, speed and defect flag), three for the local
+edge checks and six for the flip bits, and one flip-flop that registers
+any vertex update for the edge check gates. The tile then synthesizes to
+6,571 flip-flops, 117 clock gates and 32,992 cells. The top's RTL is that
+of release 1.0. The counts are those of the release build (run R08 and
+T06), taken by ``scripts/cell_census.py`` as the targets check takes them.
+
+=============================== ========= ========= ========= =========
+Part                            Tile 1.0  Tile 1.1  Top 1.0   Top 1.1
+=============================== ========= ========= ========= =========
+Synthesized                     32,526    32,992    16,443    16,443
+Added by scan                   159       260       200       161
+Hold buffers                    3,677     1,059     2,459     1,359
+of them on scan links           2,433     102       447       8
+Port buffers                    1,252     1,253     282       279
+Clock tree                      463       555       255       191
+Repair                          2,068     1,345     5,016     3,400
+of them planned wrap repeaters  --        --        --        1,058
+Placed                          40,145    37,464    24,655    21,833
+=============================== ========= ========= ========= =========
+
+The scan row counts the chain-end inverters and the ``scan_en`` tree that
+the stitching builds, which global placement no longer rebuilds. Hold
+buffers on scan links are those between one flip-flop's output and the
+next one's scan input. The tile's hold buffers now sit mostly ahead of
+the phase shadows of the pointer inputs (701), which their gates clock
+some 20 ps after the tile's mean. The tile's repair comes mostly from setup
+repair after the tree at the clock gate enables, and from slew buffers on
+the node's broadcast nets. The top grows by 33% from synthesis to layout
+(50% in release 1.0). The block places 8 x 37,464 + 21,833 = 321,545
+cells, 1.50 times the first estimate.
+
 Planned size
 ~~~~~~~~~~~~
 
@@ -199,25 +239,30 @@ The first estimate was 25,000 cells per tile and 14,000 at the top, about
 =============================== ========= ========= ===========
 Figure                          Tile      Top       Block
 =============================== ========= ========= ===========
-Synthesized                     32,500    16,400    276,700
-Added in layout                 23.4%     49.9%     25.0%
-Placed                          40,100    24,700    346,000
+Synthesized, release 1.0        32,500    16,400    276,700
+Added in layout, release 1.0    23.4%     49.9%     25.0%
+Placed, release 1.0             40,100    24,700    346,000
+Synthesized, release 1.1        33,000    16,400    280,400
+Added in layout, release 1.1    13.6%     32.8%     14.7%
+Placed, release 1.1             37,500    21,800    321,500
 First estimate                  25,000    14,000    214,000
 =============================== ========= ========= ===========
 
-In the tile the 24 vertex and 84 edge elements make 22,550 of the 32,526
-synthesized cells. Layout adds 11.3% for hold, 6.4% for repair, 3.8% for
-port buffers and 1.9% for the clock tree and scan. The controller makes
-78% of the top's own logic, and layout adds 30.5% for repair, 15.0% for
-hold and 4.5% for port buffers, the clock tree and scan. The block
-therefore places about 346,000 cells, 1.62 times the first estimate. The
-plan follows the design as it is built, and no logic is added or removed
-to meet it. ``make check-targets`` still reports the total against
-214,000, and ``signoff/pending`` lists the difference.
+In release 1.0, in the tile the 24 vertex and 84 edge elements make 22,550
+of the 32,526 synthesized cells. Layout adds 11.3% for hold, 6.4% for
+repair, 3.8% for port buffers and 1.9% for the clock tree and scan. The
+controller makes 78% of the top's own logic, and layout adds 30.5% for
+repair, 15.0% for hold and 4.5% for port buffers, the clock tree and scan.
+The block therefore placed about 346,000 cells in release 1.0, 1.62 times
+the first estimate, and 321,500 in release 1.1, 1.50 times. The plan
+follows the design as it is built, and no logic is added or removed to
+meet it. ``make check-targets`` still reports the total against 214,000,
+and ``signoff/pending`` lists the difference.
 
-In area, the tile's synthesized cells fill 54.4% of its core beside the
-monitor keep-out, which is the figure that the floorplan target of 54% is
-held to, and its routed cells fill 67.4% of the whole core (Top
+In area, the tile's synthesized cells fill 54.4% (release 1.0) and 54.8%
+(release 1.1) of its core beside the monitor keep-out, which is the figure
+that the floorplan target of 54% is held to, and its routed cells fill
+67.4% of the whole core in release 1.0 and 67.5% in release 1.1 (Top
 floorplan, Tile utilization).
 
 Clocks, modes and resets
