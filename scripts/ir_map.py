@@ -15,6 +15,8 @@ SUPPLY_V = 0.7
 SCALE = 1.25
 LIMIT_PCT = 3.0
 TILE_POWER_SHARE = 0.99
+LINEAR_TOLERANCE_V = 10e-6
+SWEEP_SPAN_MW = (0.0, 20.0)
 RAILS = ("VDD", "VSS")
 TILES = [f"u_tile{index}" for index in range(8)]
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -279,6 +281,108 @@ def combined_drops(tile_run, top_run, top_def, tile_lef):
             "combined": combine(tile, top, placements, size), "tile_power": tile_power}
 
 
+def read_sweep(folder, config, top, counted):
+    """A top run with only the tiles' power changed, and that power in mW"""
+    power = read_toml(config).get("power", {}).get("macro_mw", {}).get("qdec_tile")
+    if not isinstance(power, (int, float)) or power <= 0:
+        raise InputError(f"{config}: no power.macro_mw.qdec_tile above zero")
+    run = read_run(folder)
+    checks = read_json(Path(folder) / "report.json")["checks"]
+    for check in ("power", "ir"):
+        if checks[check].get("status") not in ("pass", "fail"):
+            raise InputError(f"{folder}/report.json: the {check} check did not run ({checks[check].get('status')})")
+
+    # The setting replaces each tile's own run, so the total moves by eight times the difference
+    expected = top["power_mw"] + len(TILES) * (power - counted)
+    if abs(run["power_mw"] - expected) > 0.01 + 1e-3 * expected:
+        raise InputError(f"{folder}: {run['power_mw']:.3f} mW, not the {expected:.3f} mW of the top's run with "
+                         f"each tile at {power:g} mW")
+    run["tile_mw"] = float(power)
+    return run
+
+
+def fit_lines(top, counted, sweeps, tile):
+    """Each top node's drop as a + b * P in the tiles' power P, checked on the sign-off run"""
+    for run in sweeps:
+        print(f"ir_map: {run['folder']} counts each tile at {run['tile_mw']:g} mW, {run['power_mw']:.3f} mW in all")
+    if len({run["tile_mw"] for run in sweeps}) < 2:
+        raise InputError("the tile power sweep needs runs at two tile powers at least")
+    powers = [run["tile_mw"] for run in sweeps]
+    mean = sum(powers) / len(powers)
+    spread = sum((power - mean) ** 2 for power in powers)
+    lines = {}
+    for rail in RAILS:
+        reference = top["rails"][rail]["nodes"]
+        for run in sweeps:
+            nodes = run["rails"][rail]["nodes"]
+            if len(nodes) != len(reference) or any(node[:3] != other[:3] for node, other in zip(nodes, reference)):
+                raise InputError(f"{run['folder']}: the {rail} nodes are not those of {top['folder']}")
+
+        # Fit each node, then compare with the sign-off run at its own tile power
+        fitted, worst_error = [], (0.0, None)
+        for index, node in enumerate(reference):
+            drops = [run["rails"][rail]["nodes"][index][3] for run in sweeps]
+            slope = sum((power - mean) * drop for power, drop in zip(powers, drops)) / spread
+            offset = sum(drops) / len(drops) - slope * mean
+            error = abs(offset + slope * counted - node[3])
+            if error > worst_error[0]:
+                worst_error = (error, node)
+            fitted.append((node[0], node[1], node[2], offset, slope))
+        if worst_error[0] > LINEAR_TOLERANCE_V:
+            node = worst_error[1]
+            raise InputError(f"{rail} drop is not linear in the tile power: at {node[0]} ({node[1]:.1f}, "
+                             f"{node[2]:.1f}) the line gives {worst_error[0] * 1e6:.1f} uV off the sign-off run at "
+                             f"{counted:.3f} mW, more than {LINEAR_TOLERANCE_V * 1e6:g} uV")
+        own = tile["rails"][rail]["worst"][3] / tile["power_mw"]
+        lines[rail] = {"nodes": fitted, "error": worst_error[0], "own": own}
+    return {"runs": sorted(sweeps, key=lambda run: run["tile_mw"]), "counted": counted, "lines": lines}
+
+
+def node_lines(lines, rail, with_tile):
+    """Lines of every top node, each tile's with the tile's own worst drop added when asked"""
+    own = lines[rail]["own"] if with_tile else 0.0
+    return [(name, x, y, offset, slope + (own if name in TILES else 0.0))
+            for name, x, y, offset, slope in lines[rail]["nodes"]]
+
+
+def largest_power(lines, limit):
+    """Tile power at which the first node reaches the limit, with that node"""
+    first = None
+    for line in lines:
+        offset, slope = line[3], line[4]
+        if offset >= limit:
+            power = 0.0
+        elif slope <= 0.0:
+            continue
+        else:
+            power = (limit - offset) / slope
+        if first is None or power < first[0]:
+            first = (power, line)
+    return first
+
+
+def envelope(lines, span):
+    """Worst drop over the span of tile power as pieces (from, to, line)"""
+    import numpy
+    offsets = numpy.array([line[3] for line in lines])
+    slopes = numpy.array([line[4] for line in lines])
+    powers = numpy.linspace(span[0], span[1], 401)
+    pieces = []
+    for power in powers:
+        index = int(numpy.argmax(offsets + slopes * power))
+        if not pieces or pieces[-1][2] != index:
+            pieces.append([float(power), float(power), index])
+        pieces[-1][1] = float(power)
+
+    # Move each change of line to where the two lines cross
+    for before, after in zip(pieces, pieces[1:]):
+        slope = slopes[before[2]] - slopes[after[2]]
+        if slope != 0.0:
+            cross = float((offsets[after[2]] - offsets[before[2]]) / slope)
+            if before[0] <= cross <= after[1]:
+                before[1] = after[0] = cross
+    return [(low, high, lines[index]) for low, high, index in pieces]
+
 def commit():
     try:
         return subprocess.run(["git", "rev-parse", "HEAD"], check=True, capture_output=True,
@@ -433,23 +537,47 @@ def write_table(out, data, shares, revision):
                      f"the top's grid, so they are too low, and the results that rest on them are open.")
 
     # Headroom of the grid against the tiles' power
-    headroom_rows = []
+    sweep = data["sweep"]
+    lines = sweep["lines"]
+
+    def line_text(offset, slope):
+        return f"{offset * 1000.0:.2f} + {slope * 1000.0:.3f} P"
+
+    def point_text(line, with_tile=True):
+        if line[0] in TILES:
+            return f"{line[0]}, top at its supply pins{' plus the tile' if with_tile else ''}"
+        return f"{line[0]} ({line[1]:.1f}, {line[2]:.1f})"
+
+    headroom_rows, first = [], None
     for rail in RAILS:
-        points = [("top's own cells", top["rails"][rail]["worst"][3], top["rails"][rail]["worst"][0]),
-                  ("tile at its pins", combined[rail]["drop"], f"{combined[rail]['tile']}, top plus tile"),
-                  ("tile alone", tile["rails"][rail]["worst"][3], tile["rails"][rail]["worst"][0])]
-        level, drop, point = max(points, key=lambda entry: entry[1])
-        factor = (LIMIT_PCT / 100.0 * SUPPLY_V) / (drop * SCALE)
-        headroom_rows.append((rail, f"{millivolts(drop * SCALE)}", f"{level}: {point}", f"{factor:.3f}",
-                              f"{tile['power_mw'] * factor:.2f}", f"{tile['power_mw']:.3f}"))
-    for level, run, share in (("tile", tile, shares["tile"]), ("top", top, shares["top"])):
-        for rail in RAILS:
-            drop = run["rails"][rail]["worst"][3]
-            factor = (share / 100.0 * SUPPLY_V) / drop
-            headroom_rows.append((rail, f"{millivolts(drop)} at 1x", f"{level}'s share of {share:g} % at 1x",
-                                  f"{factor:.3f}", f"{tile['power_mw'] * factor:.2f}", f"{tile['power_mw']:.3f}"))
-    headroom_table = grid_table(("Rail", "Worst drop", "Bound by", "Factor", "Largest tile power (mW)",
-                                 "Measured peak (mW)"), headroom_rows)
+        name, x, y, _ = tile["rails"][rail]["worst"]
+        limits = ((f"{LIMIT_PCT:g} % at {SCALE:g}x anywhere", node_lines(lines, rail, True), SCALE,
+                   LIMIT_PCT),
+                  (f"top's {shares['top']:g} % at 1x", node_lines(lines, rail, False), 1.0, shares["top"]),
+                  (f"tile's {shares['tile']:g} % at 1x", [(f"{name} ({x:.1f}, {y:.1f}) in the tile", x, y, 0.0,
+                                                           lines[rail]["own"])], 1.0, shares["tile"]))
+        for label, candidates, scale, limit_pct in limits:
+            limit = limit_pct / 100.0 * SUPPLY_V
+            power, line = largest_power(candidates, limit / scale)
+            point = line[0] if line[0].endswith("in the tile") else point_text(line, scale != 1.0)
+            headroom_rows.append((rail, label, point, line_text(line[3] * scale, line[4] * scale),
+                                  f"{limit * 1000.0:.2f}", f"{power:.2f}"))
+            if first is None or power < first[0]:
+                first = (power, rail, label)
+    headroom_table = grid_table(("Rail", "Limit", "Bound by", "Drop (mV)", "Limit (mV)",
+                                 "Largest tile power (mW)"), headroom_rows)
+
+    # Worst drop over the tiles' power
+    curve_rows = []
+    for rail in RAILS:
+        for label, with_tile in (("block", True), ("top alone", False)):
+            for low, high, line in envelope(node_lines(lines, rail, with_tile), SWEEP_SPAN_MW):
+                curve_rows.append((rail, label, f"{low:.2f} to {high:.2f}", line_text(line[3], line[4]),
+                                   point_text(line, with_tile)))
+    curve_table = grid_table(("Rail", "Where", "Tile power (mW)", "Worst drop at 1x (mV)", "Worst point"),
+                             curve_rows)
+    runs_text = " and ".join(f"``{run['folder']}`` ({run['tile_mw']:g} mW)" for run in sweep["runs"])
+    error = max(lines[rail]["error"] for rail in RAILS)
 
     methods = sorted({method for rail in RAILS for method in combined[rail]["methods"]})
     method_text = {
@@ -491,13 +619,24 @@ def write_table(out, data, shares, revision):
         "Grid headroom\n-------------",
         paragraph(f"""The peak window holds the workload's busiest stretch, but the requirements' peak has every
             vertex and edge element active on every iteration, which no decode of the workload reaches (see the
-            specification's Power window section). The table gives, for each rail, how far the tiles' power can
-            rise before the rail misses its limit, first the {LIMIT_PCT:g} % at {SCALE:g} times anywhere in the
-            block and then each level's share at 1x. Static drop is linear in the currents and no current lowers
-            another node's drop, so raising only the tiles' power by a factor raises no drop by more than that
-            factor. The largest tile power is the measured peak times the factor, and it is a lower bound. The
-            grid is the one that release 1.0 signed off. A lower tile power is kept as margin and not spent on a
-            thinner grid."""),
+            specification's Power window section). The headroom of the grid is therefore given as the largest
+            power of each tile at which the rails still meet their limits, with the SRAMs and the top's own cells
+            at their measured power."""),
+        paragraph(f"""Static drop is linear in the currents, so the drop at each node of the top is a line
+            a + b P in the power P of each tile. The lines are fitted to the top's runs {runs_text}, which
+            differ from the sign-off run only in the power that each tile counts with. The sign-off run, at
+            {sweep['counted']:.3f} mW a tile, lies within {error * 1e6:.1f} uV of the lines at every node, against
+            a tolerance of {LINEAR_TOLERANCE_V * 1e6:g} uV. The tile's own drop is its sign-off run's scaled to
+            P, {lines['VDD']['own'] * 1000.0:.3f} mV per mW on VDD and {lines['VSS']['own'] * 1000.0:.3f} mV per
+            mW on VSS. At a tile the block's drop is the top's drop at the tile's supply terminal plus the
+            tile's own worst drop, and elsewhere it is the top's drop alone."""),
+        curve_table,
+        paragraph(f"""The next table gives, for each rail and limit, the line of the point that reaches the
+            limit first and the tile power at which it does. The drop is at the limit's own scale, so the line of
+            the {LIMIT_PCT:g} % limit is at {SCALE:g} times the power of the SRAMs, the top's cells and the tiles.
+            The first limit reached is the {first[2]} on {first[1]}, at {first[0]:.2f} mW a tile. The grid is the
+            one that release 1.0 signed off. A lower tile power is kept as margin and not spent on a thinner
+            grid."""),
         headroom_table,
         "Maps\n----",
         paragraph(f"""Each map shows the worst drop at {SCALE:g} times the power in each square of 1 um (tile) or
@@ -523,6 +662,8 @@ def main():
     parser.add_argument("--top-config", required=True)
     parser.add_argument("--tile-limits", required=True)
     parser.add_argument("--top-limits", required=True)
+    parser.add_argument("--sweep-run", action="append", default=[])
+    parser.add_argument("--sweep-config", action="append", default=[])
     parser.add_argument("--images", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -537,6 +678,16 @@ def main():
     try:
         print(f"ir_map: reading {args.tile_run} and {args.top_run}")
         data = combined_drops(args.tile_run, args.top_run, args.top_def, args.tile_lef)
+        if len(args.sweep_run) != len(args.sweep_config):
+            raise InputError("each tile power run needs its configuration")
+        counted = sorted(data["tile_power"].get(name, 0.0) for name in TILES)
+        if counted[0] <= 0.0 or counted[-1] - counted[0] > 0.0005:
+            raise InputError(f"{args.top_run}: the tiles count with {counted[0]:.3f} to {counted[-1]:.3f} mW, "
+                             f"not one power above zero")
+        print(f"ir_map: reading the tile power runs {', '.join(args.sweep_run)}")
+        sweeps = [read_sweep(folder, config, data["top"], counted[0])
+                  for folder, config in zip(args.sweep_run, args.sweep_config)]
+        data["sweep"] = fit_lines(data["top"], counted[0], sweeps, data["tile"])
         shares = {"tile": read_share(args.tile_limits), "top": read_share(args.top_limits)}
         sources = read_sources(args.top_config)
         sizes = read_sizes(args.macro_lef)
