@@ -27,6 +27,18 @@ $(PNR_TOOL) --no-guess -no_init -no_splash -threads $(BUILD_THREADS) -exit tools
   || { tail -40 $(2) | cut -c1-300; exit 1; }
 endef
 
+# Run an analysis script on one thread, letting the given messages pass:
+# $(call pnr_analysis,SCRIPT,LOG,ALLOWED)
+define pnr_analysis
+PNR_SCRIPT=$(1) PNR_CHECKS='' \
+$(PNR_TOOL) --no-guess $(addprefix --allow ,$(3)) -no_init -no_splash -threads 1 -exit tools/pnr_stage.tcl > $(2) 2>&1 \
+  || { tail -40 $(2) | cut -c1-300; exit 1; }
+endef
+
+# The tile's monitor is a black box whose Liberty states no power, which the
+# power report warns of
+PEAK_POWER_ALLOWED := STA-9720
+
 # Prove a layout netlist equal to the RTL with scan held off:
 # $(call equiv,TOP,FILE_LIST,NETLIST,STAGES,OUT_DIR,LIBERTY,BLACKBOXES,CLOCKS)
 define equiv
