@@ -10,6 +10,7 @@ IR_TILE_LEF ?= $(BUILD)/tile/qdec_tile.lef
 IR_TOP_DEF ?= $(BUILD)/top/final.def
 IR_IMAGES ?= doc/images
 IR_TABLE ?= doc/ir_drop.rst
+IR_TILE_PEAK ?= $(BUILD)/peak/peak_power.log
 IR_SRAM_LEFS = $(addprefix $(KIT)/lef/,fakeram_256x64.lef fakeram7_128x64.lef fakeram_256x128.lef)
 
 .PHONY: ir-maps ir-maps-selftest
@@ -36,9 +37,10 @@ $(BUILD)/signoff/qdec_top.tile%mw/report.json: $(BUILD)/ir/qdec_top.tile%mw.toml
 ir_map = $(PYTHON) scripts/ir_map.py --tile-run $(1) --top-run $(2) --tile-lef $(IR_TILE_LEF) \
   $(addprefix --macro-lef ,$(IR_SRAM_LEFS)) --top-def $(IR_TOP_DEF) --top-config signoff/qdec_top.toml \
   --tile-limits signoff/qdec_tile.limits.toml --top-limits signoff/qdec_top.limits.toml \
-  $(addprefix --sweep-run ,$(5)) $(addprefix --sweep-config ,$(IR_SWEEP_CONFIGS)) --images $(3) --table $(4)
+  $(addprefix --sweep-run ,$(5)) $(addprefix --sweep-config ,$(IR_SWEEP_CONFIGS)) --tile-peak $(IR_TILE_PEAK) \
+  --images $(3) --table $(4)
 
-ir-maps: $(IR_SWEEP_CONFIGS) $(addsuffix /report.json,$(IR_SWEEP_RUNS))
+ir-maps: $(IR_SWEEP_CONFIGS) $(addsuffix /report.json,$(IR_SWEEP_RUNS)) $(IR_TILE_PEAK)
 	$(call ir_map,$(IR_TILE_RUN),$(IR_TOP_RUN),$(IR_IMAGES),$(IR_TABLE),$(IR_SWEEP_RUNS))
 
 # A top run without its VSS voltage file, which must stop the maps before
@@ -46,7 +48,7 @@ ir-maps: $(IR_SWEEP_CONFIGS) $(addsuffix /report.json,$(IR_SWEEP_RUNS))
 # a node moved 1 mV off its line, which the linearity check must catch.
 IR_SELFTEST := $(BUILD)/checks/ir_selftest
 IR_SELFTEST_SWEEP = $(IR_SELFTEST)/sweep $(lastword $(IR_SWEEP_RUNS))
-ir-maps-selftest: $(IR_SWEEP_CONFIGS) $(addsuffix /report.json,$(IR_SWEEP_RUNS))
+ir-maps-selftest: $(IR_SWEEP_CONFIGS) $(addsuffix /report.json,$(IR_SWEEP_RUNS)) $(IR_TILE_PEAK)
 	@echo "selftest: IR maps without the top's VSS voltage file"
 	rm -rf $(IR_SELFTEST)
 	mkdir -p $(IR_SELFTEST)/top/ir $(IR_SELFTEST)/top/power $(IR_SELFTEST)/out

@@ -338,6 +338,34 @@ def fit_lines(top, counted, sweeps, tile):
     return {"runs": sorted(sweeps, key=lambda run: run["tile_mw"]), "counted": counted, "lines": lines}
 
 
+def read_peak(path, tile):
+    """Tile power at the requirements' peak from the peak power log, checked on the sign-off activity"""
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"{path}: missing")
+    runs, label = {}, None
+    for line in path.read_text().splitlines():
+        found = re.match(r"^PEAK (measured|peak) activity on (\d+) of (\d+) pins(?:, iteration of (\d+) cycles)?$",
+                         line)
+        if found:
+            label = found.group(1)
+            runs[label] = {"set": int(found.group(2)), "named": int(found.group(3)), "cycles": found.group(4)}
+        total = re.match(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s", line)
+        if total and label:
+            runs[label]["power_mw"] = 1000.0 * float(total.group(1))
+            label = None
+    if any("power_mw" not in runs.get(name, {}) for name in ("measured", "peak")) or not runs["peak"]["cycles"]:
+        raise InputError(f"{path}: no power for the measured and the peak activity")
+    measured, peak = runs["measured"], runs["peak"]
+    if measured["set"] < 0.95 * measured["named"] or peak["set"] != peak["named"]:
+        raise InputError(f"{path}: {measured['set']} of {measured['named']} measured and {peak['set']} of "
+                         f"{peak['named']} raised pins found in the tile")
+    if abs(measured["power_mw"] - tile["power_mw"]) > 1e-3 * tile["power_mw"]:
+        raise InputError(f"{path}: {measured['power_mw']:.3f} mW with the sign-off activity, not the "
+                         f"{tile['power_mw']:.3f} mW of {tile['folder']}")
+    return {"log": str(path), "measured_mw": measured["power_mw"], "power_mw": peak["power_mw"],
+            "cycles": int(peak["cycles"]), "pins": peak["set"]}
+
 def node_lines(lines, rail, with_tile):
     """Lines of every top node, each tile's with the tile's own worst drop added when asked"""
     own = lines[rail]["own"] if with_tile else 0.0
@@ -576,6 +604,35 @@ def write_table(out, data, shares, revision):
                                    point_text(line, with_tile)))
     curve_table = grid_table(("Rail", "Where", "Tile power (mW)", "Worst drop at 1x (mV)", "Worst point"),
                              curve_rows)
+    # Drop at the tile's estimated peak power
+    peak = data["peak"]
+    peak_rows, misses = [], []
+    for level, share in (("tile", shares["tile"]), ("top", shares["top"]), ("block", LIMIT_PCT / SCALE)):
+        for rail in RAILS:
+            if level == "tile":
+                worst = tile["rails"][rail]["worst"]
+                line = (f"{worst[0]} ({worst[1]:.1f}, {worst[2]:.1f}) in the tile", 0.0, 0.0, 0.0, lines[rail]["own"])
+            else:
+                candidates = node_lines(lines, rail, level == "block")
+                line = max(candidates, key=lambda entry: entry[3] + entry[4] * peak["power_mw"])
+            drop = line[3] + line[4] * peak["power_mw"]
+            limit = share / 100.0 * SUPPLY_V
+            result = "meets" if drop <= limit + 1e-12 else "misses"
+            if result == "misses":
+                misses.append((level, rail, drop, limit))
+            point = line[0] if level == "tile" else point_text(line, level == "block")
+            peak_rows.append((level, rail, millivolts(drop), millivolts(drop * SCALE), f"{share * SCALE:.4g} %",
+                              result, point))
+    peak_table = grid_table(("Level", "Rail", "Drop at 1x", f"Drop at {SCALE:g}x", f"Limit at {SCALE:g}x",
+                             "Result", "Worst point"), peak_rows)
+    if misses:
+        need = " and ".join(f"the {level}'s {rail} grid {100.0 * (1.0 - limit / drop):.0f} % less resistance"
+                            for level, rail, drop, limit in misses)
+        miss_text = (f"At this power the design misses {len(misses)} of the {len(peak_rows)} limits. To meet them "
+                     f"with the currents unchanged, {need} would be needed.")
+    else:
+        miss_text = "At this power every level and rail meets its limit."
+
     runs_text = " and ".join(f"``{run['folder']}`` ({run['tile_mw']:g} mW)" for run in sweep["runs"])
     error = max(lines[rail]["error"] for rail in RAILS)
 
@@ -638,6 +695,25 @@ def write_table(out, data, shares, revision):
             one that release 1.0 signed off. A lower tile power is kept as margin and not spent on a thinner
             grid."""),
         headroom_table,
+        "Drop at the requirements' peak\n------------------------------",
+        paragraph(f"""The tile's power at the requirements' peak is an estimate of {peak['power_mw']:.3f} mW, against
+            {peak['measured_mw']:.3f} mW with the sign-off run's activity in the same analysis. It comes from the
+            routed tile at TT with the sign-off run's parasitics, port loads and activity, in which every vertex
+            and edge element changes once in each iteration of {peak['cycles']} cycles, the shortest iteration
+            of the peak window in which every defect grows. Every bit of the vertex state (grown value, speed,
+            node, owner, parent edge and defect flag) and of the edge checks (step limit, selected flag and
+            absorption flags) toggles once per iteration, and so does every net of their combinational fan-out
+            up to the next register. Each vertex's dual and pointer clock gates and the edge check gates open
+            for one cycle per iteration. The flip bits keep their measured activity, because a flip is written
+            one edge per cycle by a trace or a command and never by a dual update. Where the sign-off activity
+            of a pin is higher, it is kept. The analysis raised {peak['pins']} pins, and its log is
+            ``{peak['log']}``."""),
+        paragraph(f"""The top's and the block's drops below come from the lines above at that tile power, with
+            the SRAMs and the top's own cells at their measured power, and everything at {SCALE:g} times. The
+            tile's own drop is its sign-off run's scaled to the estimate, which assumes that the estimate's
+            current is spread over the tile as the sign-off run's is."""),
+        peak_table,
+        paragraph(miss_text),
         "Maps\n----",
         paragraph(f"""Each map shows the worst drop at {SCALE:g} times the power in each square of 1 um (tile) or
             2 um (top), with the rail's feed points and its worst point marked. A grey square holds no node of
@@ -664,6 +740,7 @@ def main():
     parser.add_argument("--top-limits", required=True)
     parser.add_argument("--sweep-run", action="append", default=[])
     parser.add_argument("--sweep-config", action="append", default=[])
+    parser.add_argument("--tile-peak", required=True)
     parser.add_argument("--images", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -688,6 +765,7 @@ def main():
         sweeps = [read_sweep(folder, config, data["top"], counted[0])
                   for folder, config in zip(args.sweep_run, args.sweep_config)]
         data["sweep"] = fit_lines(data["top"], counted[0], sweeps, data["tile"])
+        data["peak"] = read_peak(args.tile_peak, data["tile"])
         shares = {"tile": read_share(args.tile_limits), "top": read_share(args.top_limits)}
         sources = read_sources(args.top_config)
         sizes = read_sizes(args.macro_lef)
