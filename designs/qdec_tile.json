@@ -60,7 +60,8 @@
       "+test=ring_apply +short",
       "+test=overflow +short",
       "+test=stream +short",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=directed +case=bench_survivors"
     ]
   },
   "spec": "doc/",
