@@ -9,8 +9,9 @@ to R12 come from the first review and S1 to S6 from the second. Rows F1 to
 F9 come from the review of the first full sign-off pass of both levels,
 with the run that shows each fix. Rows G1 to G10 come from the review of
 release 1.0 for area and power, and are closed or left open by release
-1.1. Row G11 comes from that release's own sign-off. The bench runs are those of the
-testbench chapter.
+1.1. Row G11 comes from that release's own sign-off, and rows G12 to G15
+from the review of release 1.1, closed or left open by release 1.1.1. The
+bench runs are those of the testbench chapter.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +336,48 @@ testbench chapter.
        are listed for the next release, and the check stands in
        ``signoff/pending``, so the top is not signed off.
      - run T06, ``tb/pending.rst``
+   * - G12
+     - The survivors of release 1.1 were listed with likely causes that were
+       not traced. Traced against the good design, each is a gap in the
+       tests: the clock gates load a register only when its gate opens, or
+       only weights of its own make the mutated term decide a step (the
+       carry into bit 7 of tile 2 edge 63's slack, a defect zero event in
+       tile 7, vertex 1's shrink limit). No trace showed a fault of the
+       design.
+     - medium
+     - One short stream for each survivor that a port can show, joined
+       into the case ``bench_survivors`` under one weight set, in both
+       sign-off lists. It catches two main and three control survivors of
+       the top's draw and one main and three control survivors of the
+       tile's. The rest are argued in ``tb/pending.rst``.
+     - ``test=directed,case=bench_survivors``, runs R09, T07 and V03
+   * - G13
+     - The grid's headroom scaled the SRAMs' and the top's own currents
+       with the tiles', and so bound at 4.74 mW a tile, below the 7.12 mW
+       tiles that release 1.0 signed off on the same grid.
+     - medium
+     - Superposition: two top runs that change only the tiles' power give
+       each node's drop as a line in tile power, checked against the
+       sign-off run. The first limit reached is the tile's own 0.3% share
+       on VSS, at 5.33 mW; 3% at 1.25 times anywhere holds up to 13.35 mW
+       (VDD) and the top's share up to 9.38 mW (VDD).
+     - ``make ir-maps``, run V03
+   * - G14
+     - No figure gave the tile's power at the requirements' peak, where
+       every vertex and edge element changes on every iteration.
+     - medium
+     - An estimate on the routed tile at TT, with one change of every
+       element in each 11-cycle iteration and the gates opening for it,
+       gives 7.50 mW. At 1.25 times that power the top and the block meet
+       their limits, and the tile's own drop (0.405% VDD, 0.528% VSS)
+       misses its share of 0.375%. The grid stays as it is, and the miss
+       is listed with the change it would need.
+     - ``make tile-peak-power``, ``signoff/pending``
+   * - G15
+     - Control survivor ``releasing`` of tile vertex 18 is argued from the
+       controller's command order and a model emulation of 1,522 windows,
+       not from a proof.
+     - low
+     - None. It stays a survivor, listed with the test at the tile's own
+       port that would catch it.
+     - ``tb/pending.rst``

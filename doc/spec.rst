@@ -471,6 +471,32 @@ It builds the bench with the probe, runs ``+test=workload +short`` and
 prints every iteration inside the window with a summary. Give it
 ``+test=workload`` to measure the full run.
 
+Power at the requirements' peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements' peak has every vertex and edge element changing on every
+iteration, which no decode of the workload reaches. Its power is therefore
+estimated, not measured. ``make tile-peak-power`` takes the sign-off run's
+activity on the routed tile at TT, with its parasitics and port loads, and
+raises it to one change of every element in each iteration of 11 cycles, the
+shortest iteration of the peak window in which every defect grows (measured
+with the probe). Every bit of the vertex state and of the edge checks then
+toggles once per iteration, and so does every net of their fan-out up to
+the next register. Each vertex's dual and pointer gates and each edge check
+gate open for one cycle per iteration. The flip bits keep their measured
+activity, since a trace or a command writes them one edge per cycle and a
+dual update never does. Where the sign-off activity of a pin is higher, it
+is kept. The same analysis with the sign-off activity alone gives the
+sign-off run's 4.497 mW.
+
+The estimate is 7.50 mW a tile. At 1.25 times that power, with the SRAMs
+and the top's own cells at their measured power, the top's worst drop is
+2.519% on VDD and 2.533% on VSS, within its share of 2.625% and the block's
+3%. The tile's own drop, its sign-off run's scaled to the estimate, is
+0.405% on VDD and 0.528% on VSS against its share of 0.375%, so the tile's
+share is missed. The IR drop page gives the method, the lines in tile power
+and the grid change that the miss would need.
+
 Replaying the workload on a netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
