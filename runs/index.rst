@@ -33,6 +33,7 @@ T05    edd2dc7  top       routed       +60.4     0         9.1    0          0  
 R08    2c8e2d9  tile      sign-off     +3.4      0         9.2    0          0       5,745
 T06    2c8e2d9  top       sign-off     +74.3     0         8.3    0          0       79,156
 V02    2c8e2d9  both      release      +3.4      0         8.3    0          0       --
+H01    20f10f2  both      tests, IR    --        --        --     --         --      --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -70,3 +71,8 @@ router's figures of the last layout of each series, which is the release
 build's. R08 and T06 are the whole sign-off runs of ``make signoff`` on a
 clean checkout of the release 1.1 commit, and V02 the release runs on that
 build (records R08, T06 and V02).
+
+H01 checks the case of release 1.1.1's mutant streams against release 1.1's
+mutant builds and gives the grid's headroom by superposition and the
+tile's estimated power at the requirements' peak, on release 1.1's build
+of the same design (record H01).

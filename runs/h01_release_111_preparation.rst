@@ -1,0 +1,65 @@
+H01: tests and power figures for release 1.1.1
+===============================================
+
+Release 1.1.1 keeps the design of release 1.1 (commit 2c8e2d9). Its new
+test case and power figures were made and checked on release 1.1's build
+and mutant builds, which hold the same RTL and testbench. Its own release
+build, of commit 2b7cf82, had not finished when this record was written,
+so nothing here is a sign-off of release 1.1.1.
+
+Mutants
+-------
+
+Each survivor of release 1.1 was traced against the good design in a
+build of the bench with the mutant added behind a plusarg, before its
+stream was written (``tb/pending.rst``). The case ``bench_survivors``
+(commit 20f10f2) was then run against every mutant of both draws with the
+mutant builds of release 1.1 (``+signoff_mutant=N``), one run a mutant:
+
+============== ============= ======================= =======================
+Draw           Release 1.1   Caught by the new case  Expected with the case
+============== ============= ======================= =======================
+top, main      25 of 30      28, 29                  27 of 30 (bar 26)
+top, control   16 of 20      93, 99, 100             19 of 20 (bar 14)
+tile, main     27 of 30      30                      28 of 30 (bar 26)
+tile, control  15 of 20      91, 92, 99              18 of 20 (bar 14)
+============== ============= ======================= =======================
+
+The good design passes the case in 1.3 s (tile build) and 2.4 s (top
+build) on a quiet machine. In a sign-off bench run of commit 20f10f2 with
+two other jobs on the machine, the whole list took 48 s, 5.1 s of it in the
+new run and 18.8 s in the short directed run (10.9 s when quiet), against
+the budget of 40 s.
+
+Grid headroom and peak power
+----------------------------
+
+The top's power and IR checks ran twice on release 1.1's build with each
+tile at 1 mW and at 10 mW (``signoff run --only power,ir`` on a top
+configuration that ``scripts/ir_config.py`` writes). The run at 10 mW
+fails the top's share, which is what it measures. The sign-off run at
+4.497 mW lies within 1.1 uV of the fitted lines at every node, against a
+tolerance of 10 uV. The tile's power at the requirements' peak was
+estimated on the routed tile at TT (``make tile-peak-power``). The same
+analysis with the sign-off activity alone gives 4.497 mW, the sign-off
+run's figure::
+
+    PEAK measured activity on 163044 of 163679 pins
+    Total                2.798386e-03 1.627991e-03 7.022089e-05 4.496598e-03 100.0%
+    PEAK peak activity on 93473 of 93473 pins, iteration of 11 cycles
+    Total                4.104278e-03 3.337856e-03 5.504734e-05 7.497182e-03 100.0%
+
+================================= ============ ============
+Figure                            VDD          VSS
+================================= ============ ============
+largest tile power, 3% at 1.25x   13.35 mW     14.81 mW
+largest tile power, top's 2.1%    9.38 mW      13.55 mW
+largest tile power, tile's 0.3%   6.94 mW      5.33 mW
+top at 1.25 x 7.50 mW tiles       2.519%       2.533%
+tile at 1.25 x 7.50 mW            0.405%       0.528%
+================================= ============ ============
+
+The tile's share is missed at the estimated peak and is listed in
+``signoff/pending``. The tile's own drop is its sign-off run's scaled to
+the estimate, which assumes the same spread of current over the tile.
+``doc/ir_drop.rst`` was generated at commit f915060 from these runs.
