@@ -31,6 +31,19 @@ two other jobs on the machine, the whole list took 48 s, 5.1 s of it in the
 new run and 18.8 s in the short directed run (10.9 s when quiet), against
 the budget of 40 s.
 
+The release build of commit 2b7cf82 (``make signoff THREADS=8`` on a clean
+checkout) reached the end of the tile's sign-off run before this record
+was written. The tile gave SIGNOFF PASS with the new case in its list, and
+its mutant check caught 28 of 30 and 18 of 20, as expected above. Its bench
+list took 53.6 s, at a load of 9.7 mean and 13.9 highest on 15 cores, with
+the top's mutant check of commit 20f10f2 running beside it::
+
+    PASS  mutants      2 of 2 items passed, 1343 s
+            note: survivor 23 (all): rtl/tile/qdec_edge.sv:172: '!flip' stuck at 1 in 'flip <= !flip;' ...
+            note: survivor 26 (all): rtl/tile/qdec_edge.sv:125: g_edge[46].u_edge.v_speed[1] stuck at 0 ...
+            note: survivor 105 (control): rtl/tile/qdec_vertex.sv:106: g_vertex[18].u_vertex.releasing stuck at 1 ...
+    SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Grid headroom and peak power
 ----------------------------
 
