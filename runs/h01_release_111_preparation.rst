@@ -44,6 +44,20 @@ the top's mutant check of commit 20f10f2 running beside it::
             note: survivor 105 (control): rtl/tile/qdec_vertex.sv:106: g_vertex[18].u_vertex.releasing stuck at 1 ...
     SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The top's mutant check then ran alone on commit 20f10f2 (``signoff run
+signoff/qdec_top.toml -j 6 --only mutants``, beside the release build's
+tile run) and passed, with 27 of 30 and 19 of 20 caught::
+
+    PASS  mutants      2 of 2 items passed, 1179 s
+            note: survivor 1 (all): rtl/common/qdec_clock_gate.sv:10: ... u_tile7.g_vertex[2].u_vertex.u_record0_gate.u_icg
+            note: survivor 3 (all): rtl/top/qdec_blossom_table.sv:59: bit 4 of the value after 'found = 8'(index);' stuck at 0 ...
+            note: survivor 6 (all): rtl/tile/qdec_vertex.sv:83: u_tile7.g_vertex[15].u_vertex.owner[6] stuck at 1 ...
+            note: survivor 107 (control): rtl/top/qdec_controller.sv:468: u_ctrl.u_table.rst_n stuck at 1 ...
+
+The top's run of the release build did not reach its end before this
+record was written, so neither the top nor release 1.1.1 is signed off
+here.
+
 Grid headroom and peak power
 ----------------------------
 
