@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import tempfile
 import sys
 
 import make_cases
@@ -151,7 +152,7 @@ def scenarios():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the case of the tile's mutant scenarios.")
-    parser.add_argument("--out", default="/var/cache/qdec-htile/cases")
+    parser.add_argument("--out", default=os.path.join(tempfile.gettempdir(), "qdec_cases"))
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
