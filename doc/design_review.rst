@@ -333,9 +333,10 @@ bench runs are those of the testbench chapter.
        test. The full ``directed`` and ``workload`` runs catch neither.
      - medium
      - None in release 1.1, whose testbench is locked. The catching cases
-       are listed for the next release, and the check stands in
-       ``signoff/pending``, so the top is not signed off.
-     - run T06, ``tb/pending.rst``
+       were listed for the next release, and the check stood in
+       ``signoff/pending``, so the top was not signed off. Closed in
+       release 1.1.1 by G12: 27 of 30 and 19 of 20.
+     - runs T06, T07 and V03, ``tb/pending.rst``
    * - G12
      - The survivors of release 1.1 were listed with likely causes that were
        not traced. Traced against the good design, each is a gap in the

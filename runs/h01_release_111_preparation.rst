@@ -90,3 +90,8 @@ The tile's share is missed at the estimated peak and is listed in
 ``signoff/pending``. The tile's own drop is its sign-off run's scaled to
 the estimate, which assumes the same spread of current over the tile.
 ``doc/ir_drop.rst`` was generated at commit f915060 from these runs.
+
+The release build of commit 2b7cf82 was stopped during the top's sign-off
+run and did not finish. Release 1.1.1 was then built from commit 0c5431b,
+which adds only records, documents, a pending row and a generator's default folder to
+2b7cf82, and signed off at both levels (record V03).

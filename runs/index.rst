@@ -34,6 +34,9 @@ R08    2c8e2d9  tile      sign-off     +3.4      0         9.2    0          0  
 T06    2c8e2d9  top       sign-off     +74.3     0         8.3    0          0       79,156
 V02    2c8e2d9  both      release      +3.4      0         8.3    0          0       --
 H01    20f10f2  both      tests, IR    --        --        --     --         --      --
+R09    0c5431b  tile      sign-off     +3.4      0         9.2    0          0       5,745
+T07    0c5431b  top       sign-off     +74.3     0         8.3    0          0       79,156
+V03    0c5431b  both      release      +3.4      0         8.3    0          0       --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -76,3 +79,8 @@ H01 checks the case of release 1.1.1's mutant streams against release 1.1's
 mutant builds and gives the grid's headroom by superposition and the
 tile's estimated power at the requirements' peak, on release 1.1's build
 of the same design (record H01).
+
+R09 and T07 are the whole sign-off runs of ``make signoff`` on a clean
+checkout of the release 1.1.1 commit, and V03 the release runs on that
+build, all SIGNOFF PASS (record V03). The design is release 1.1's, and
+every recorded figure equals R08's and T06's.
