@@ -93,5 +93,5 @@ the estimate, which assumes the same spread of current over the tile.
 
 The release build of commit 2b7cf82 was stopped during the top's sign-off
 run and did not finish. Release 1.1.1 was then built from commit 0c5431b,
-which adds only records, documents, a pending row and a generator's default folder to
-2b7cf82, and signed off at both levels (record V03).
+which adds only records, documents, a pending row and a generator's
+default folder to 2b7cf82, and signed off at both levels (record V03).
