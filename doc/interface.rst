@@ -36,7 +36,10 @@ Port               Dir   Bits  Clock    Meaning
 
 Scan chains 0 to 39 belong to the tiles (tile ``t`` has chains ``5t`` to
 ``5t+4``, the last of them on ``ring_clk``). Chains 40 to 43 are the top's
-``core_clk`` chains and chain 44 its ``ring_clk`` chain.
+``core_clk`` chains and chain 44 its ``ring_clk`` chain. Release 1.2 adds
+the count's flip-flops to chains 40 to 43, so their lengths differ from
+those of 1.1.1. The integration guide gives each chain's length and
+polarity in both releases.
 
 Syndrome beat
 -------------
@@ -67,8 +70,25 @@ Bits       Content
 88:81      round tag of that round
 89         last round of its stream
 90         overflow: the slide ran out of blossom table entries
-127:91     0
+96:91      defect count of that round (from release 1.2; 0 in 1.1.1)
+127:97     0
 ========== ==========================================================
+
+The defect count is the number of defects that the ingress formed for the
+round, that is the ones among bits ``NUM_VERTICES-1:0`` of the exclusive
+OR of the round's outcomes with those of the previous round (0 to 24 at 7
+by 7, and up to 40 at 9 by 9). Outcome bits above the patch are never
+counted. The first round of a stream is counted against all zeros, exactly
+as its defects are formed. A flip that a slide pushes into a retained
+round changes its defects in the window but not its count, which always
+gives what arrived at the port. Overflow words and the last word of a
+stream carry their counts too. A core reset empties the window and the
+correction FIFO together with their counts.
+
+In release 1.1.1 bits 96:91 read 0. Release 1.2 is the same design with
+this field added by an ECO on the routed top of 1.1.1, so every other bit
+of every word and every other port behaves exactly as in 1.1.1 in every
+cycle.
 
 Tile ports
 ----------
