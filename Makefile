@@ -406,3 +406,6 @@ packages:
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/kit $(BUILD)/handoff
+
+# ECOs on the routed databases of this release
+include eco/eco.mk
