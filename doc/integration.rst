@@ -136,7 +136,8 @@ outcomes in bits 39 to 0 (vertex ``i`` in bit ``i``, 24 vertices at 7 by
 7), the round tag in bits 47 to 40 and the last-round flag in bit 48. A
 correction word carries the data-qubit flips of one round from bit 0 up
 (qubit ``row * 7 + col``, 49 bits at 7 by 7), its round tag in bits 88 to
-81, the last-round flag in bit 89 and the overflow flag in bit 90. Once
+81, the last-round flag in bit 89, the overflow flag in bit 90 and, from
+release 1.2, the round's defect count in bits 96 to 91. Once
 ``corr_valid`` is 1 it holds, with ``corr_data``, until you take the word.
 Correction words leave in round order. The Interface chapter (sections
 Syndrome beat, Correction word and Streams) gives the full formats and

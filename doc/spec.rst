@@ -359,6 +359,34 @@ A beat with the last-round flag ends a stream. The slide that holds it
 masks the edges past that round, commits every round in the window and
 leaves the window empty for the next stream.
 
+Defect count
+------------
+
+From release 1.2 each correction word carries the number of defects of its
+round in bits 96:91 (the Interface chapter, section Correction word). The
+ingress forms the count beside the defects, over the patch's
+``NUM_VERTICES`` bits, and writes it with the round into bits 54:49 of the
+history word, which are reserved in release 1.1.1. The loader passes it on
+with the round's tag and last-round flag. The controller keeps the counts
+by position in the window, exactly as it keeps the tags: a round's count is
+written at position ``count`` when it is loaded and moves down by four at
+the end of each slide. From the second slide on a round's position and its
+tile differ, so a count kept by tile would land on the word of another
+round. The committer carries bits 96:91 to the correction FIFO as it
+carries every other bit of the word.
+
+The count is not the number of defect flags that a slide decodes. A flip
+that a slide pushes into a retained round changes that round's defects in
+the window, and its count still gives what the ingress formed. Overflow
+words and the last word of a stream carry their counts too.
+
+Release 1.2 is made by an ECO on the routed top of release 1.1.1, so the
+tiles, the SRAMs, every port and every other field are those of 1.1.1. A
+user of 1.1.1 sees bits 96:91 change from 0 to the count, and the top's
+``core_clk`` scan chains 40 to 43 grow by the count's flip-flops (the
+integration guide, section Test). Release 1.1.1 stays signed off for a
+user who needs no count.
+
 Weight ring and monitor
 -----------------------
 
