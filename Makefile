@@ -387,14 +387,16 @@ signoff: packages
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) eco-checks-selftest || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff-selftest handoff-check-selftest || status=1; \
 	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI
 ci: packages
-	$(MAKE) -k -j 2 function ci-layout
+	$(MAKE) -k -j 3 function function-eco ci-layout
 
 # The layout part of CI, which runs beside the simulations
 ci-layout:

@@ -60,3 +60,6 @@ $(ECO)/synth/qdec_top.v: $(ECO)/synth.inputs
 
 # Layout of the ECO on the routed top of release 1.1.1
 -include eco/layout.mk
+
+# Sign-off and own checks of the ECO's top
+include eco/checks.mk
