@@ -160,3 +160,17 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [["M9", 17.5, 20.0], ["M9", 17.5, 30.0], ["M9", 27.5, 20.0], ["M9", 27.5, 30.0], ["M9", 17.5, 120.0], ["M9", 17.5, 130.0], ["M9", 27.5, 120.0], ["M9", 27.5, 130.0], ["M9", 17.5, 220.0], ["M9", 17.5, 230.0], ["M9", 27.5, 220.0], ["M9", 27.5, 230.0], ["M9", 67.5, 70.0], ["M9", 67.5, 80.0], ["M9", 77.5, 70.0], ["M9", 77.5, 80.0], ["M9", 67.5, 170.0], ["M9", 67.5, 180.0], ["M9", 77.5, 170.0], ["M9", 77.5, 180.0], ["M9", 117.5, 20.0], ["M9", 117.5, 30.0], ["M9", 127.5, 20.0], ["M9", 127.5, 30.0], ["M9", 117.5, 120.0], ["M9", 117.5, 130.0], ["M9", 127.5, 120.0], ["M9", 127.5, 130.0], ["M9", 117.5, 220.0], ["M9", 117.5, 230.0], ["M9", 127.5, 220.0], ["M9", 127.5, 230.0], ["M9", 167.5, 70.0], ["M9", 167.5, 80.0], ["M9", 177.5, 70.0], ["M9", 177.5, 80.0], ["M9", 167.5, 170.0], ["M9", 167.5, 180.0], ["M9", 177.5, 170.0], ["M9", 177.5, 180.0], ["M9", 217.5, 20.0], ["M9", 217.5, 30.0], ["M9", 227.5, 20.0], ["M9", 227.5, 30.0], ["M9", 217.5, 120.0], ["M9", 217.5, 130.0], ["M9", 227.5, 120.0], ["M9", 227.5, 130.0], ["M9", 217.5, 220.0], ["M9", 217.5, 230.0], ["M9", 227.5, 220.0], ["M9", 227.5, 230.0], ["M9", 267.5, 70.0], ["M9", 267.5, 80.0], ["M9", 277.5, 70.0], ["M9", 277.5, 80.0], ["M9", 267.5, 170.0], ["M9", 267.5, 180.0], ["M9", 277.5, 170.0], ["M9", 277.5, 180.0], ["M9", 317.5, 20.0], ["M9", 317.5, 30.0], ["M9", 327.5, 20.0], ["M9", 327.5, 30.0], ["M9", 317.5, 120.0], ["M9", 317.5, 130.0], ["M9", 327.5, 120.0], ["M9", 327.5, 130.0], ["M9", 317.5, 220.0], ["M9", 317.5, 230.0], ["M9", 327.5, 220.0], ["M9", 327.5, 230.0], ["M9", 367.5, 70.0], ["M9", 367.5, 80.0], ["M9", 377.5, 70.0], ["M9", 377.5, 80.0], ["M9", 367.5, 170.0], ["M9", 367.5, 180.0], ["M9", 377.5, 170.0], ["M9", 377.5, 180.0], ["M9", 417.5, 20.0], ["M9", 417.5, 30.0], ["M9", 427.5, 20.0], ["M9", 427.5, 30.0], ["M9", 417.5, 120.0], ["M9", 417.5, 130.0], ["M9", 427.5, 120.0], ["M9", 427.5, 130.0], ["M9", 417.5, 220.0], ["M9", 417.5, 230.0], ["M9", 427.5, 220.0], ["M9", 427.5, 230.0], ["M9", 467.5, 70.0], ["M9", 467.5, 80.0], ["M9", 477.5, 70.0], ["M9", 477.5, 80.0], ["M9", 467.5, 170.0], ["M9", 467.5, 180.0], ["M9", 477.5, 170.0], ["M9", 477.5, 180.0]]
 sources.VSS = [["M9", 22.5, 70.0], ["M9", 22.5, 80.0], ["M9", 32.5, 70.0], ["M9", 32.5, 80.0], ["M9", 22.5, 170.0], ["M9", 22.5, 180.0], ["M9", 32.5, 170.0], ["M9", 32.5, 180.0], ["M9", 72.5, 20.0], ["M9", 72.5, 30.0], ["M9", 82.5, 20.0], ["M9", 82.5, 30.0], ["M9", 72.5, 120.0], ["M9", 72.5, 130.0], ["M9", 82.5, 120.0], ["M9", 82.5, 130.0], ["M9", 72.5, 220.0], ["M9", 72.5, 230.0], ["M9", 82.5, 220.0], ["M9", 82.5, 230.0], ["M9", 122.5, 70.0], ["M9", 122.5, 80.0], ["M9", 132.5, 70.0], ["M9", 132.5, 80.0], ["M9", 122.5, 170.0], ["M9", 122.5, 180.0], ["M9", 132.5, 170.0], ["M9", 132.5, 180.0], ["M9", 172.5, 20.0], ["M9", 172.5, 30.0], ["M9", 182.5, 20.0], ["M9", 182.5, 30.0], ["M9", 172.5, 120.0], ["M9", 172.5, 130.0], ["M9", 182.5, 120.0], ["M9", 182.5, 130.0], ["M9", 172.5, 220.0], ["M9", 172.5, 230.0], ["M9", 182.5, 220.0], ["M9", 182.5, 230.0], ["M9", 222.5, 70.0], ["M9", 222.5, 80.0], ["M9", 232.5, 70.0], ["M9", 232.5, 80.0], ["M9", 222.5, 170.0], ["M9", 222.5, 180.0], ["M9", 232.5, 170.0], ["M9", 232.5, 180.0], ["M9", 272.5, 20.0], ["M9", 272.5, 30.0], ["M9", 282.5, 20.0], ["M9", 282.5, 30.0], ["M9", 272.5, 120.0], ["M9", 272.5, 130.0], ["M9", 282.5, 120.0], ["M9", 282.5, 130.0], ["M9", 272.5, 220.0], ["M9", 272.5, 230.0], ["M9", 282.5, 220.0], ["M9", 282.5, 230.0], ["M9", 322.5, 70.0], ["M9", 322.5, 80.0], ["M9", 332.5, 70.0], ["M9", 332.5, 80.0], ["M9", 322.5, 170.0], ["M9", 322.5, 180.0], ["M9", 332.5, 170.0], ["M9", 332.5, 180.0], ["M9", 372.5, 20.0], ["M9", 372.5, 30.0], ["M9", 382.5, 20.0], ["M9", 382.5, 30.0], ["M9", 372.5, 120.0], ["M9", 372.5, 130.0], ["M9", 382.5, 120.0], ["M9", 382.5, 130.0], ["M9", 372.5, 220.0], ["M9", 372.5, 230.0], ["M9", 382.5, 220.0], ["M9", 382.5, 230.0], ["M9", 422.5, 70.0], ["M9", 422.5, 80.0], ["M9", 432.5, 70.0], ["M9", 432.5, 80.0], ["M9", 422.5, 170.0], ["M9", 422.5, 180.0], ["M9", 432.5, 170.0], ["M9", 432.5, 180.0], ["M9", 472.5, 20.0], ["M9", 472.5, 30.0], ["M9", 482.5, 20.0], ["M9", 482.5, 30.0], ["M9", 472.5, 120.0], ["M9", 472.5, 130.0], ["M9", 482.5, 120.0], ["M9", 482.5, 130.0], ["M9", 472.5, 220.0], ["M9", 472.5, 230.0], ["M9", 482.5, 220.0], ["M9", 482.5, 230.0]]
+
+# Targets of the ECO: its size, the start cells' places, and the top's
+# setup at SS within 10 ps of release 1.1.1's +74.3 ps
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0643
