@@ -10,8 +10,10 @@ F9 come from the review of the first full sign-off pass of both levels,
 with the run that shows each fix. Rows G1 to G10 come from the review of
 release 1.0 for area and power, and are closed or left open by release
 1.1. Row G11 comes from that release's own sign-off, and rows G12 to G15
-from the review of release 1.1, closed or left open by release 1.1.1. The
-bench runs are those of the testbench chapter.
+from the review of release 1.1, closed or left open by release 1.1.1.
+Rows E1 to E6 come from the review of the release 1.2 job, which adds the
+defect count by an ECO on the routed top of release 1.1.1. The bench runs
+are those of the testbench chapter.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +384,60 @@ bench runs are those of the testbench chapter.
      - None. It stays a survivor, listed with the test at the tile's own
        port that would catch it.
      - ``tb/pending.rst``
+   * - E1
+     - Counts kept by tile give wrong words from the second slide on. In a
+       12-round stream slide 1 moves the tags of positions 4 to 7 down to 0
+       to 3 while rounds 8 to 11 load into tiles 0 to 3, so counts read by
+       tile put the counts of rounds 8 to 11 on the words of rounds 4 to 7.
+     - high
+     - The controller keeps the counts by window position beside the tags
+       and moves them down by four at the end of each slide.
+     - ``test=sustained`` and ``test=stream`` on the patched bench, whose
+       words the patched model wrote, in the ECO's sign-off run
+   * - E2
+     - The added scan flip-flops lengthen chains 40 to 43. An odd chain
+       turned even keeps its end inverter and inverts, against the
+       integration guide's table, and a tester program for 1.1.1 fails.
+     - medium
+     - Only ``corr_data[96:91]`` changes in function. The integration
+       guide gives each chain's length and polarity in both releases, and
+       the scan shift check holds the traced chains to that table.
+     - ``make eco-scan-shift`` on the ECO's netlist
+   * - E3
+     - The sign-off list already has the bench's limit of 12 runs, and a
+       case file holds only beats and words, so a new run with a
+       mid-stream reset or a held ``corr_ready`` can be neither added nor
+       written as a case.
+     - medium
+     - New streams join an existing case. The reset, backpressure and
+       overflow runs are shown to compare counts other than 0 after a
+       mid-stream core reset, in a word held while ``corr_ready`` is low
+       and in an overflow word.
+     - ``test=reset_core``, ``test=backpressure`` and ``test=overflow`` on
+       the patched bench
+   * - E4
+     - Copying only the changed registers' fan-in cones leaves the history
+       SRAM's write-data pins 54:49 on tie cells, so every count reads 0
+       and gate simulation and equivalence fail.
+     - high
+     - The ECO copies the cones of the changed registers and of the
+       changed macro inputs and connects them, and removes the tie cells.
+     - ``equiv``, ``rtl`` and ``gatesim`` of the ECO's sign-off run
+   * - E5
+     - An ``except`` entry that names an added clock-tree sink matches no
+       change of a start cell and fails the frozen check.
+     - low
+     - ``except`` names only the start cells that the change removes.
+       Added cells are not listed.
+     - ``frozen`` of the ECO's sign-off run
+   * - E6
+     - CI ran only the lock, design and bench checks on the ECO's
+       configuration, the model and specification were not ordered before
+       the RTL, and the bench patch had no author apart from the RTL
+       patch's.
+     - medium
+     - CI runs coverage and mutants on the ECO's configuration too. The
+       interface chapter and the model's patch come first, and the bench
+       and case patch is written from the interface chapter apart from the
+       RTL patch.
+     - ``make ci``, and the order of the patches in ``eco/``
