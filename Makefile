@@ -392,6 +392,7 @@ signoff: packages
 	$(MAKE) -k $(ECO_OWN_CHECKS) eco-checks-selftest || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff-selftest handoff-check-selftest || status=1; \
+	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI

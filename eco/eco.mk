@@ -63,3 +63,4 @@ $(ECO)/synth/qdec_top.v: $(ECO)/synth.inputs
 
 # Sign-off and own checks of the ECO's top
 include eco/checks.mk
+include eco/handoff.mk
