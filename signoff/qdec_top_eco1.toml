@@ -18,7 +18,14 @@ gds = "build/eco/top/qdec_top.gds"
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 adds the defect count by a functional ECO on the routed top of release 1.1.1"
+# The ECO removes the old cones of the changed endpoints: the AND gates that
+# held commit_word[96:91] at 0 and the tie cells on the history SRAM's
+# wd_in[53:49]. wd_in[54] keeps its tie, since a count of 24 vertices never
+# sets bit 5.
+except = ["_30879_", "_30880_", "_30881_", "_30882_", "_30883_", "_30884_",
+  "u_ingress.u_history.u_macro_3369", "u_ingress.u_history.u_macro_3370", "u_ingress.u_history.u_macro_3371",
+  "u_ingress.u_history.u_macro_3372", "u_ingress.u_history.u_macro_3373"]
+reason = "release 1.2 adds the defect count by a functional ECO on the routed top of release 1.1.1; the cells in except are the old cones that the ECO removes, the constant next state of commit_word[96:91] and the tie cells on wd_in[53:49] of the history SRAM"
 
 [[mode]]
 name = "func"
