@@ -409,10 +409,14 @@ are those of the testbench chapter.
        mid-stream reset or a held ``corr_ready`` can be neither added nor
        written as a case.
      - medium
-     - New streams join an existing case. The reset, backpressure and
-       overflow runs are shown to compare counts other than 0 after a
-       mid-stream core reset, in a word held while ``corr_ready`` is low
-       and in an overflow word.
+     - New streams join ``bench_survivors``. The patched bench forms each
+       count from its beats and prints, for every run, the words it checked
+       with a count above 0 by case. ``reset_core`` and ``backpressure``
+       fail unless they check such a word after a mid-stream core reset and
+       held while ``corr_ready`` is low. No window of the 7 by 7 patch
+       overflows the 128-entry blossom table, so no run can show an
+       overflow word's count. ``overflow`` checks its densest windows
+       instead, and the miss is listed in ``signoff/pending``.
      - ``test=reset_core``, ``test=backpressure`` and ``test=overflow`` on
        the patched bench
    * - E4

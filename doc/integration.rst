@@ -320,6 +320,22 @@ The lengths are those of the routed netlist, traced and shifted by the
 project's scan shift check. The longest chain takes 1,474 shift cycles,
 14.7 us at 100 MHz.
 
+Release 1.2 adds the 60 flip-flops of the defect count to chains 40 to 42,
+in pairs, so that no chain changes its polarity. The tiles' chains are
+those of release 1.1.1. A tester program for release 1.1.1 must take the
+new lengths of chains 40 to 42, and the longest chain still takes 1,474
+shift cycles.
+
+======= ========== ======= ======= ========
+Chain   Clock      1.1.1   1.2     Inverts
+======= ========== ======= ======= ========
+40      core_clk   913     925     no
+41      core_clk   911     941     no
+42      core_clk   911     929     no
+43      core_clk   911     911     no
+44      ring_clk   9       9       no
+======= ========== ======= ======= ========
+
 To shift, hold ``test_mode`` and ``scan_en`` at 1, both resets at 1 and
 every functional input still, and clock ``core_clk`` and ``ring_clk``
 together at 10 ns. ``test_mode`` bypasses the reset synchronizers, so in

@@ -37,7 +37,7 @@ Port               Dir   Bits  Clock    Meaning
 Scan chains 0 to 39 belong to the tiles (tile ``t`` has chains ``5t`` to
 ``5t+4``, the last of them on ``ring_clk``). Chains 40 to 43 are the top's
 ``core_clk`` chains and chain 44 its ``ring_clk`` chain. Release 1.2 adds
-the count's flip-flops to chains 40 to 43, so their lengths differ from
+the count's flip-flops to chains 40 to 42, so their lengths differ from
 those of 1.1.1. The integration guide gives each chain's length and
 polarity in both releases.
 
