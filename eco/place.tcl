@@ -217,6 +217,83 @@ foreach inst $new_cells {
 set clock_leaves [tree_leaves core_clk CLK]
 set scan_leaves [tree_leaves scan_en SE]
 puts "eco place: [llength $clock_leaves] core_clk leaves, [llength $scan_leaves] scan_en leaves"
+
+# Find the spine registers that talk to a tile's bc_* or rd_* pins through
+# logic alone, as the port register skew counts them
+proc port_registers {} {
+    global block
+    set found {}
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "qdec_tile"} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set pin [[$term getMTerm] getName]
+            set net [$term getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[string match bc_* $pin]} {
+                lappend pending [list $net 0]
+            } elseif {[string match rd_* $pin]} {
+                lappend pending [list $net 1]
+            }
+        }
+    }
+    set seen {}
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net forward
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen "[$net getName] $forward"]} {
+            continue
+        }
+        dict set seen "[$net getName] $forward" 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] == $forward} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[string match *DF* [$master getName]]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net ne "NULL" && [$other isOutputSignal] == $forward && [$other_net getSigType] eq "SIGNAL"} {
+                    lappend pending [list $other_net $forward]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Keep the new flops off the leaves of the spine's port registers and off
+# nets that reach a tile's clock pin, whose arrivals the port register skew
+# holds within 20 ps. Three new sinks on a leaf beside the port registers
+# of u_tile7 moved them 6 ps at SS.
+set port_flops [port_registers]
+set kept {}
+foreach leaf $clock_leaves {
+    set net [lindex $leaf 0]
+    set port_leaf 0
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[dict exists $port_flops [$inst getName]] || [[$inst getMaster] isBlock]} {
+            set port_leaf 1
+        }
+    }
+    if {!$port_leaf} {
+        lappend kept $leaf
+    }
+}
+puts "eco place: [dict size $port_flops] spine port registers, [expr {[llength $clock_leaves] - [llength $kept]}] of [llength $clock_leaves] core_clk leaves held for them"
+set clock_leaves $kept
 foreach flop $flops {
     lassign [join_leaf clock_leaves [$flop findITerm CLK] $clock_leaf_sinks $clock_leaf_added] net distance
     puts [format "eco place: %s clocked by %s, %.1f um away" [$flop getName] [$net getName] [expr {$distance / $dbu}]]
