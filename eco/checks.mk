@@ -3,7 +3,7 @@
 ECO_TOP := $(ECO)/top
 ECO_CHECKS := $(ECO)/checks
 ECO_SIGNOFF := $(BUILD)/signoff/qdec_top_eco1
-ECO_OWN_CHECKS := eco-scan-shift eco-x-reset eco-flat-timing eco-check-targets
+ECO_OWN_CHECKS := eco-scan-shift eco-x-reset eco-flat-timing eco-check-targets eco-pictures
 
 .PHONY: signoff-eco eco-own-checks function-eco eco-checks-selftest $(ECO_OWN_CHECKS)
 
@@ -71,3 +71,13 @@ eco-checks-selftest: $(SIM_CHECKS)/scan_shift/top.pass eco/check_chains.py doc/i
 	  cat $(ECO_CHECKS)/chains_selftest.log; echo "selftest: FAIL, the chain check passed the chains of 1.1.1"; exit 1; fi
 	grep -q '^FAIL  chain 40: core_clk, 913 flip-flops' $(ECO_CHECKS)/chains_selftest.log
 	@echo "selftest: the chain check failed on the chains of 1.1.1, as it must"
+
+# Pictures of the routed ECO top and of the cells it added
+.PHONY: eco-pictures
+eco-pictures:
+	mkdir -p $(PICTURE_LOGS) $(PICTURE_IMAGES)
+	@echo "pictures: routed ECO top"
+	$(call layout_picture,$(ECO_TOP)/final.def,$(PICTURE_TOP_LEFS),$(PICTURE_IMAGES)/top_eco.png,1800)
+	@echo "pictures: cells added by the ECO"
+	$(PYTHON) eco/picture.py --def $(ECO_TOP)/final.def --start-cells $(ECO_TOP)/start_cells.txt \
+	  $(addprefix --lef ,$(PICTURE_TOP_LEFS)) --out $(PICTURE_IMAGES)/top_eco_cells.png
