@@ -34,16 +34,16 @@ qdec_top,wire_length_um,512790
 qdec_top_eco1,bench_peak_end_ns,609
 qdec_top_eco1,bench_peak_start_ns,209
 qdec_top_eco1,bench_slide_cycles_worst,790
-qdec_top_eco1,cell_area_um2,3194.42
+qdec_top_eco1,cell_area_um2,3194.57
 qdec_top_eco1,core_area_um2,17391
 qdec_top_eco1,die_area_um2,125000
 qdec_top_eco1,excepted_endpoints,46
 qdec_top_eco1,exceptions,17
-qdec_top_eco1,hold_slack_ns,0.007689
+qdec_top_eco1,hold_slack_ns,2.3e-05
 qdec_top_eco1,max_delays_ns,1
 qdec_top_eco1,period_ns,1
-qdec_top_eco1,power_mw,64.0939
-qdec_top_eco1,setup_slack_ns,0.073652
+qdec_top_eco1,power_mw,64.1109
+qdec_top_eco1,setup_slack_ns,0.074546
 qdec_top_eco1,synth_cells,16724
 qdec_top_eco1,timed_endpoints,25638
-qdec_top_eco1,wire_length_um,527682
+qdec_top_eco1,wire_length_um,527960
