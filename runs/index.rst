@@ -37,6 +37,8 @@ H01    20f10f2  both      tests, IR    --        --        --     --         -- 
 R09    0c5431b  tile      sign-off     +3.4      0         9.2    0          0       5,745
 T07    0c5431b  top       sign-off     +74.3     0         8.3    0          0       79,156
 V03    0c5431b  both      release      +3.4      0         8.3    0          0       --
+E01    06eb3bc  top ECO   sign-off     +73.7     0         7.7    0          0       79,216
+E01    604bd28  top ECO   sign-off     +74.5     0         0.02   0          0       79,216
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -84,3 +86,11 @@ R09 and T07 are the whole sign-off runs of ``make signoff`` on a clean
 checkout of the release 1.1.1 commit, and V03 the release runs on that
 build, all SIGNOFF PASS (record V03). The design is release 1.1's, and
 every recorded figure equals R08's and T06's.
+
+E01 is the ECO of release 1.2 on the routed top of release 1.1.1, built on
+an integration build that holds 1.1.1's clean build (record E01). Its
+first row is the first complete ECO, whose sign-off passed and whose
+targets check failed on the port register skew at ``u_tile7``; its second
+is the ECO that keeps the new flip-flops off the port registers' clock
+leaves. Both rows give sign-off's figures of the ECO's top, hold at the
+fast corner.
