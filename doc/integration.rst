@@ -347,6 +347,13 @@ timed at speed.
 Hand-off views
 --------------
 
+Release 1.2 hands over its top from ``build/eco/handoff``, which ``make
+handoff-eco`` writes after the ECO's sign-off run: the ECO top's GDS,
+netlist, extraction, abstract, timing views by corner and plain
+constraints, and release 1.1.1's tile and monitor folders as they are. The
+tile is the same in both releases. A chip that needs no defect count can
+keep release 1.1.1's ``build/handoff``, which the same build still writes.
+
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 databases as they stand, with a folder for each level (``qdec_top``,
 ``qdec_tile``) and one for the monitor (``tile_monitor``). It needs the
