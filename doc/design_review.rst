@@ -393,7 +393,7 @@ are those of the testbench chapter.
      - The controller keeps the counts by window position beside the tags
        and moves them down by four at the end of each slide.
      - ``test=sustained`` and ``test=stream`` on the patched bench, whose
-       words the patched model wrote, in the ECO's sign-off run
+       words the patched model wrote, in runs E02 and V04
    * - E2
      - The added scan flip-flops lengthen chains 40 to 43. An odd chain
        turned even keeps its end inverter and inverts, against the
@@ -402,7 +402,7 @@ are those of the testbench chapter.
      - Only ``corr_data[96:91]`` changes in function. The integration
        guide gives each chain's length and polarity in both releases, and
        the scan shift check holds the traced chains to that table.
-     - ``make eco-scan-shift`` on the ECO's netlist
+     - ``make eco-scan-shift`` on the ECO's netlist, runs E01 and V04
    * - E3
      - The sign-off list already has the bench's limit of 12 runs, and a
        case file holds only beats and words, so a new run with a
@@ -426,14 +426,14 @@ are those of the testbench chapter.
      - high
      - The ECO copies the cones of the changed registers and of the
        changed macro inputs and connects them, and removes the tie cells.
-     - ``equiv``, ``rtl`` and ``gatesim`` of the ECO's sign-off run
+     - ``equiv``, ``rtl`` and ``gatesim`` of runs E02 and V04
    * - E5
      - An ``except`` entry that names an added clock-tree sink matches no
        change of a start cell and fails the frozen check.
      - low
      - ``except`` names only the start cells that the change removes.
        Added cells are not listed.
-     - ``frozen`` of the ECO's sign-off run
+     - ``frozen`` of runs E01, E02 and V04
    * - E6
      - CI ran only the lock, design and bench checks on the ECO's
        configuration, the model and specification were not ordered before

@@ -39,6 +39,10 @@ T07    0c5431b  top       sign-off     +74.3     0         8.3    0          0  
 V03    0c5431b  both      release      +3.4      0         8.3    0          0       --
 E01    06eb3bc  top ECO   sign-off     +73.7     0         7.7    0          0       79,216
 E01    604bd28  top ECO   sign-off     +74.5     0         0.02   0          0       79,216
+R10    604bd28  tile      sign-off     +3.4      0         9.2    0          0       5,745
+T08    604bd28  top       sign-off     +74.3     0         8.3    0          0       79,156
+E02    604bd28  top ECO   sign-off     +74.5     0         0.02   0          0       79,216
+V04    604bd28  all       release      +3.4      0         0.02   0          0       --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -94,3 +98,9 @@ targets check failed on the port register skew at ``u_tile7``; its second
 is the ECO that keeps the new flip-flops off the port registers' clock
 leaves. Both rows give sign-off's figures of the ECO's top, hold at the
 fast corner.
+
+R10, T08 and E02 are the whole sign-off runs of ``make signoff`` on a
+clean checkout of the release 1.2 commit, and V04 the release runs of the
+three configurations on that build, all SIGNOFF PASS (record V04). R10
+and T08 rebuild release 1.1.1 and equal R09's and T07's figures; E02's
+layout is E01's second.
