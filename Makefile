@@ -362,6 +362,8 @@ test:
 	status=0; \
 	scripts/run_bench.sh -j $(THREADS) || status=1; \
 	tb/unit/run_tile_tests.sh || status=1; \
+	tb/unit/run_top_tests.sh || status=1; \
+	tb/unit/run_controller_tests.sh || status=1; \
 	exit $$status
 
 # Design, bench and coverage of both levels, then mutants once the bench

@@ -10,10 +10,12 @@ import sys
 import networkx
 
 import qdec_graph
-from qdec_model import Decoder, DecodeError, CORR_TAG_LSB
+from qdec_model import Decoder, DecodeError, CORR_TAG_LSB, CORR_COUNT_LSB, SYN_LAST_BIT
 from qdec_tiles import FWD_LINKED, FWD_OPEN, NUM_TILES, WEIGHT_DEFAULT
 
 QUBIT_MASK = (1 << 81) - 1
+COUNT_BITS = 6
+COUNT_MASK = (1 << COUNT_BITS) - 1
 BOUNDARY = "boundary"
 
 
@@ -173,13 +175,15 @@ class Tally:
         self.inconsistent = 0
         self.failures = 0
         self.overflows = 0
+        self.count_errors = 0
         self.worst_slide = 0
         self.peak_blossoms = 0
         self.max_defects = 0
         self.events = {}
 
     def merge(self, other):
-        for name in ("windows", "mismatches", "parity_errors", "streams", "inconsistent", "failures", "overflows"):
+        for name in ("windows", "mismatches", "parity_errors", "streams", "inconsistent", "failures", "overflows",
+                     "count_errors"):
             setattr(self, name, getattr(self, name) + getattr(other, name))
         self.worst_slide = max(self.worst_slide, other.worst_slide)
         self.peak_blossoms = max(self.peak_blossoms, other.peak_blossoms)
@@ -209,6 +213,20 @@ class Tally:
         return ok
 
 
+def check_counts(graph, beats, words, tally, label):
+    """Check each word's defect count against the defects formed from its beat."""
+    mask = (1 << graph.num_vertices) - 1
+    previous = 0
+    for index, (beat, word) in enumerate(zip(beats, words)):
+        outcomes = beat & mask
+        expected = bin(outcomes ^ previous).count("1")
+        previous = 0 if (beat >> SYN_LAST_BIT) & 1 else outcomes
+        field = (word >> CORR_COUNT_LSB) & COUNT_MASK
+        if field != expected or word >> (CORR_COUNT_LSB + COUNT_BITS):
+            tally.count_errors += 1
+            print(f"COUNT {label}: word {index} counts {field}, its round has {expected} defects")
+
+
 def run_stream(graph, beats, data, tally, label, ring=None):
     decoder = Decoder(graph, ring)
     try:
@@ -219,6 +237,7 @@ def run_stream(graph, beats, data, tally, label, ring=None):
         return None
     tally.streams += 1
     tally.add_windows(graph, decoder, label)
+    check_counts(graph, beats, words, tally, label)
     correction = 0
     for word in words:
         correction ^= word & QUBIT_MASK
@@ -269,7 +288,8 @@ def main():
             total = totals.setdefault(rate, Tally())
             total.merge(tally)
             print(f"rate {rate}: {total.streams} streams, {total.windows} windows, {total.mismatches} mismatches, "
-                  f"{total.parity_errors} parity errors, {total.inconsistent} inconsistent, {total.failures} failures",
+                  f"{total.parity_errors} parity errors, {total.inconsistent} inconsistent, {total.failures} failures, "
+                  f"{total.count_errors} count errors",
                   flush=True)
 
     grand = Tally()
@@ -279,8 +299,8 @@ def main():
               f"most defects {tally.max_defects}, peak blossoms {tally.peak_blossoms}, events {tally.events}")
     print(f"total: {grand.streams} streams, {grand.windows} windows, {grand.mismatches} mismatches, "
           f"{grand.parity_errors} parity errors, {grand.inconsistent} inconsistent, {grand.failures} failures, "
-          f"{grand.overflows} overflows, worst slide {grand.worst_slide} model cycles")
-    bad = grand.mismatches + grand.parity_errors + grand.inconsistent + grand.failures
+          f"{grand.count_errors} count errors, {grand.overflows} overflows, worst slide {grand.worst_slide} model cycles")
+    bad = grand.mismatches + grand.parity_errors + grand.inconsistent + grand.failures + grand.count_errors
     print("PASS" if bad == 0 else "FAIL")
     return 1 if bad else 0
 

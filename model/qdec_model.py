@@ -26,6 +26,7 @@ POINTER_SETTLE_CYCLES = 6
 CORR_TAG_LSB = 81
 CORR_LAST_BIT = 89
 CORR_OVERFLOW_BIT = 90
+CORR_COUNT_LSB = 91
 SYN_TAG_LSB = 40
 SYN_LAST_BIT = 48
 
@@ -801,20 +802,20 @@ class Decoder:
         tag = (beat >> SYN_TAG_LSB) & 0xFF
         defects = outcomes ^ self.previous
         self.previous = 0 if last else outcomes
-        return defects, tag, last
+        return defects, tag, last, bin(defects).count("1")
 
     def run(self, beats):
         for beat in beats:
-            defects, tag, last = self.ingress(beat)
-            self.load(defects, tag, last)
+            defects, tag, last, defect_count = self.ingress(beat)
+            self.load(defects, tag, last, defect_count)
             if len(self.window) == NUM_TILES or last:
                 self.slide()
         return self.words
 
-    def load(self, defects, tag, last):
+    def load(self, defects, tag, last, defect_count):
         tile = (self.oldest + len(self.window)) % NUM_TILES
         self.controller.send(OP_LOAD, addr=tile << 8, load=defects)
-        self.window.append((tag, last))
+        self.window.append((tag, last, defect_count))
 
     def slide(self):
         controller = self.controller
@@ -865,8 +866,9 @@ class Decoder:
             controller.cycle = begin + ITERATION_CYCLES + 2
             if controller.overflow:
                 flips = 0
-            tag, is_last = self.window[position]
+            tag, is_last, defect_count = self.window[position]
             word = flips | (tag << CORR_TAG_LSB) | (is_last << CORR_LAST_BIT) | (int(controller.overflow) << CORR_OVERFLOW_BIT)
+            word |= defect_count << CORR_COUNT_LSB
             self.words.append(word)
         self.slides.append(controller.cycle - start)
 

@@ -312,6 +312,31 @@ module qdec_tb;
   int corr_stall_pct = 0;
   longint corr_low_until = 0;
 
+  // Defect counts of the session's rounds, formed from its beats
+  localparam int COUNT_LSB = 91;
+  localparam int COUNT_W = 6;
+  localparam int OUTCOME_BITS = SYN_TAG_LSB;
+  int session_counts [$];
+  bit counts_known = 1'b0;
+  bit session_reset = 1'b0;
+  bit session_cut = 1'b0;
+  bit word_held = 1'b0;
+  int core_resets = 0;
+  int core_resets_at_start = 0;
+
+  // Words checked with a count above 0, by the case they show
+  int counts_checked = 0;
+  int counts_above_zero = 0;
+  int counts_largest = 0;
+  int counts_after_reset = 0;
+  int counts_after_cut = 0;
+  int counts_after_last = 0;
+  int counts_every_vertex = 0;
+  int counts_above_patch = 0;
+  int counts_held = 0;
+  int counts_dense = 0;
+  int counts_overflow = 0;
+
   // Full-history watch
   bit history_watch = 1'b0;
   bit room_watch = 1'b0;
@@ -358,6 +383,18 @@ module qdec_tb;
     end
   endfunction
 
+  // Form each round's count as the ingress does. Every session starts a
+  // stream, because a session follows a reset or a closed stream.
+  function automatic void form_counts();
+    logic [NUM_VERTICES-1:0] previous = '0;
+    session_counts.delete();
+    foreach (send_beats[i]) begin
+      logic [NUM_VERTICES-1:0] outcomes = send_beats[i][NUM_VERTICES-1:0];
+      session_counts.push_back($countones(outcomes ^ previous));
+      previous = beat_last(send_beats[i]) ? '0 : outcomes;
+    end
+  endfunction
+
   // Start a new session of beats and expected words. An open stream
   // (no last-round flag at its end) may only be cut short by a core reset.
   function automatic void session_start(ref logic [SYN_W-1:0] beats [$], ref logic [CORR_W-1:0] words [$],
@@ -368,6 +405,11 @@ module qdec_tb;
       send_beats.push_back(beats[i]);
     end
     plan_slides(total);
+    form_counts();
+    counts_known = core_checks_on;
+    session_reset = core_resets != core_resets_at_start;
+    core_resets_at_start = core_resets;
+    session_cut = 1'b0;
     session_words = (slide_last.size() > 0) ? slide_last[slide_last.size() - 1] + 1 : 0;
     expect_words.delete();
     recorded_words.delete();
@@ -401,8 +443,83 @@ module qdec_tb;
   endfunction
 
   function automatic string word_text(logic [CORR_W-1:0] word);
-    return $sformatf("tag %02h last %0d overflow %0d flips %h", word[CORR_TAG_LSB +: TAG_W],
-                     word[CORR_LAST_BIT], word[CORR_OVERFLOW_BIT], word[NUM_QUBITS-1:0]);
+    return $sformatf("tag %02h last %0d overflow %0d count %0d flips %h", word[CORR_TAG_LSB +: TAG_W],
+                     word[CORR_LAST_BIT], word[CORR_OVERFLOW_BIT], word[COUNT_LSB +: COUNT_W],
+                     word[NUM_QUBITS-1:0]);
+  endfunction
+
+  // Name the cases that a word of the session shows
+  function automatic string word_cases(int index, logic [CORR_W-1:0] word);
+    string text = "";
+    if (index == 0 && session_cut) begin
+      text = {text, ", first round after a mid-stream core reset"};
+    end else if (index == 0 && session_reset) begin
+      text = {text, ", first round after a reset"};
+    end else if (index == 0 || beat_last(send_beats[index - 1])) begin
+      text = {text, ", first round after a last-round beat"};
+    end
+    if (index < session_counts.size() && session_counts[index] == NUM_VERTICES) begin
+      text = {text, ", every vertex a defect"};
+    end
+    if (index < send_beats.size() && (send_beats[index][OUTCOME_BITS-1:0] >> NUM_VERTICES) != 0) begin
+      text = {text, ", outcome bits above the patch"};
+    end
+    if (word_held) begin
+      text = {text, ", held while corr_ready was low"};
+    end
+    if (overflow_watch) begin
+      text = {text, ", densest window"};
+    end
+    if (word[CORR_OVERFLOW_BIT] === 1'b1) begin
+      text = {text, ", overflow bit set"};
+    end
+    return text.len() > 0 ? {" (", text.substr(2, text.len() - 1), ")"} : "";
+  endfunction
+
+  // Check a word's count against its round's defects and tally the cases it shows
+  function automatic void check_count(int index, logic [CORR_W-1:0] word);
+    int expected;
+    if (!counts_known || index >= session_counts.size()) begin
+      return;
+    end
+    expected = session_counts[index];
+    counts_checked++;
+    if (word[CORR_W-1:COUNT_LSB + COUNT_W] !== '0) begin
+      fail($sformatf("word %0d has bits %h above its count", index, word[CORR_W-1:COUNT_LSB + COUNT_W]));
+    end else if (word[COUNT_LSB +: COUNT_W] !== COUNT_W'(expected)) begin
+      fail($sformatf("word %0d counts %0d, its round has %0d defects%s", index, word[COUNT_LSB +: COUNT_W],
+                     expected, word_cases(index, word)));
+    end
+    if (expected == 0) begin
+      return;
+    end
+    counts_above_zero++;
+    if (expected > counts_largest) begin
+      counts_largest = expected;
+    end
+    if (index == 0 && session_reset) begin
+      counts_after_reset++;
+      if (session_cut) begin
+        counts_after_cut++;
+      end
+    end else if (index == 0 || beat_last(send_beats[index - 1])) begin
+      counts_after_last++;
+    end
+    if (expected == NUM_VERTICES) begin
+      counts_every_vertex++;
+    end
+    if ((send_beats[index][OUTCOME_BITS-1:0] >> NUM_VERTICES) != 0) begin
+      counts_above_patch++;
+    end
+    if (word_held) begin
+      counts_held++;
+    end
+    if (overflow_watch) begin
+      counts_dense++;
+    end
+    if (word[CORR_OVERFLOW_BIT] === 1'b1) begin
+      counts_overflow++;
+    end
   endfunction
 
   function automatic void take_word(logic [CORR_W-1:0] word);
@@ -425,9 +542,10 @@ module qdec_tb;
     end else if (index >= expect_words.size()) begin
       fail($sformatf("word %0d not expected: %s", index, word_text(word)));
     end else if (word !== expect_words[index]) begin
-      fail($sformatf("word %0d differs: expected %s, got %s", index, word_text(expect_words[index]),
-                     word_text(word)));
+      fail($sformatf("word %0d differs: expected %s, got %s%s", index, word_text(expect_words[index]),
+                     word_text(word), word_cases(index, word)));
     end
+    check_count(index, word);
 
     // Close the slide whose last word this is
     if (!record_only && slide_next < slide_last.size() && slide_last[slide_next] == index) begin
@@ -461,6 +579,9 @@ module qdec_tb;
     int outstanding;
     core_cycle++;
     core_reset_near = !core_rst_n || core_reset_seen != '1;
+    if (core_reset_seen[3] && !core_reset_seen[2]) begin
+      core_resets++;
+    end
 
     // Take the transfers of this edge
     if (core_reset_reached && syn_valid === 1'b1 && syn_ready === 1'b1) begin
@@ -471,6 +592,7 @@ module qdec_tb;
     if (core_reset_reached && corr_valid === 1'b1 && corr_ready === 1'b1) begin
       take_word(corr_data);
     end
+    word_held = corr_valid === 1'b1 && corr_ready !== 1'b1;
 
     // Watch the history fill
     outstanding = accept_count - word_count;
@@ -758,11 +880,17 @@ module qdec_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  function automatic bit stream_in_progress();
+    return session_active && accept_count > 0 && word_count < session_words;
+  endfunction
+
   // Restart the decoder with a core reset, and start a new session in it
   task automatic core_reset_restart(ref logic [SYN_W-1:0] beats [$], ref logic [CORR_W-1:0] words [$],
                                     input int beat_limit, input bit record);
+    bit cut = stream_in_progress();
     core_reset_begin();
     session_start(beats, words, beat_limit, record);
+    session_cut = cut;
     core_reset_end();
   endtask
 
@@ -1049,6 +1177,11 @@ module qdec_tb;
       end
       run_session(names[i], case_beats, case_words);
     end
+
+    // Require a count above 0 in a densest window
+    if (!abort_run && counts_dense == 0) begin
+      fail("no word of the densest windows was checked with a count above 0");
+    end
   endtask
 
   // Core reset while idle, so that the tiles hold the default weights again
@@ -1199,6 +1332,11 @@ module qdec_tb;
     syn_stall_pct = 50;
     corr_stall_pct = 20;
     wait_session("backpressure");
+
+    // Require a count above 0 in a held word
+    if (!abort_run && counts_held == 0) begin
+      fail("no word held while corr_ready was low was checked with a count above 0");
+    end
   endtask
 
   // Core resets in each phase of both handshakes
@@ -1263,6 +1401,11 @@ module qdec_tb;
     end
     if (ready_drops != 0) begin
       fail($sformatf("ring_ready fell %0d times during core resets alone", ready_drops));
+    end
+
+    // Require a count above 0 in the first round after a cut stream
+    if (!abort_run && counts_after_cut == 0) begin
+      fail("no round after a mid-stream core reset was checked with a count above 0");
     end
   endtask
 
@@ -1417,12 +1560,15 @@ module qdec_tb;
 
   task automatic both_reset_restart(ref logic [SYN_W-1:0] beats [$], ref logic [CORR_W-1:0] words [$],
                                     input int beat_limit);
+    bit cut;
     @(negedge core_clk);
+    cut = stream_in_progress();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_reset_started = $realtime;
     core_cycles(SYNC_STAGES + 1);
     session_start(beats, words, beat_limit, 1'b0);
+    session_cut = cut;
     #(core_reset_started + RESET_NS - $realtime);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1733,6 +1879,14 @@ module qdec_tb;
   // Main
 
   task automatic finish_run();
+    $display("counts: %0d words checked, %0d above 0, largest %0d", counts_checked, counts_above_zero,
+             counts_largest);
+    $display("counts above 0: first round after a reset %0d, after a mid-stream core reset %0d,",
+             counts_after_reset, counts_after_cut);
+    $display("  after a last-round beat %0d, every vertex a defect %0d, outcome bits above the patch %0d,",
+             counts_after_last, counts_every_vertex, counts_above_patch);
+    $display("  held while corr_ready was low %0d, densest windows %0d, overflow bit set %0d", counts_held,
+             counts_dense, counts_overflow);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1747,6 +1901,7 @@ module qdec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("time_limit_us=%f", time_limit_us));
     short_run = $test$plusargs("short");
     if (short_run) begin

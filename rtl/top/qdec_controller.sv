@@ -14,6 +14,7 @@ module qdec_controller
   input  logic [MAX_VERTICES-1:0] round_defects,
   input  logic [TAG_W-1:0]        round_tag,
   input  logic                    round_last,
+  input  logic [5:0]              round_count,
 
   output logic                    commit_valid,
   output logic [CORR_W-1:0]       commit_word,
@@ -41,6 +42,8 @@ module qdec_controller
   input  logic                    apply_req,
   output logic                    apply_ack
 );
+
+  localparam int CORR_COUNT_LSB = CORR_OVERFLOW_BIT + 1;
 
   // Record encodings
   localparam logic [1:0] LABEL_NONE = 2'd0;
@@ -307,6 +310,7 @@ module qdec_controller
   logic last_seen;
   logic [NUM_TILES-1:0][TAG_W-1:0] tags;
   logic [NUM_TILES-1:0] lasts;
+  logic [NUM_TILES-1:0][5:0] round_counts;
   logic [3:0] position;
   logic [3:0] commit_count;
   logic [80:0] flips;
@@ -505,6 +509,7 @@ module qdec_controller
             cmd_load <= round_defects;
             tags[count[2:0]] <= round_tag;
             lasts[count[2:0]] <= round_last;
+            round_counts[count[2:0]] <= round_count;
             count <= count + 4'd1;
             if (round_last) begin
               last_seen <= 1'b1;
@@ -2263,6 +2268,7 @@ module qdec_controller
             commit_word[CORR_OVERFLOW_BIT] <= overflow;
             commit_word[CORR_LAST_BIT] <= lasts[position[2:0]];
             commit_word[CORR_TAG_LSB +: TAG_W] <= tags[position[2:0]];
+            commit_word[CORR_COUNT_LSB +: 6] <= round_counts[position[2:0]];
             commit_word[80:0] <= overflow ? 81'd0 : flips[80:0];
           end else if (commit_ready) begin
             commit_valid <= 1'b0;
@@ -2282,6 +2288,7 @@ module qdec_controller
             for (int index = 0; index < 4; index++) begin
               tags[index] <= tags[index+4];
               lasts[index] <= lasts[index+4];
+              round_counts[index] <= round_counts[index+4];
             end
           end
           state <= S_IDLE;

@@ -2,6 +2,7 @@
 
 module qdec_ingress
   import qdec_pkg::*;
+  import qdec_graph_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,6 +21,8 @@ module qdec_ingress
   localparam int DEPTH = 256;
   localparam int POINTER_W = 8;
   localparam int COUNT_W = POINTER_W + 1;
+  localparam int DEFECTS_W = 6;
+  localparam int HISTORY_COUNT_LSB = SYN_LAST_BIT + 1;
 
   logic                    ready_q;
   logic                    accept;
@@ -27,6 +30,8 @@ module qdec_ingress
   logic [SYN_W-1:0]        beat_q;
   logic                    beat_last;
   logic [MAX_VERTICES-1:0] previous_q;
+  logic [MAX_VERTICES-1:0] defects;
+  logic [DEFECTS_W-1:0]    defect_count;
   logic [SYN_W-1:0]        entry;
   logic                    write_now;
   logic                    read_now;
@@ -62,7 +67,17 @@ module qdec_ingress
 
   // Form defects against the previous round of the stream
   assign beat_last = beat_q[SYN_LAST_BIT];
-  assign entry = {{(SYN_W - SYN_LAST_BIT - 1){1'b0}}, beat_last, beat_q[SYN_TAG_LSB +: TAG_W], beat_q[MAX_VERTICES-1:0] ^ previous_q};
+  assign defects = beat_q[MAX_VERTICES-1:0] ^ previous_q;
+
+  // Count the defects of the patch's vertices
+  always_comb begin
+    defect_count = '0;
+    for (int vertex = 0; vertex < NUM_VERTICES; vertex++) begin
+      defect_count = defect_count + DEFECTS_W'(defects[vertex]);
+    end
+  end
+
+  assign entry = {{(SYN_W - HISTORY_COUNT_LSB - DEFECTS_W){1'b0}}, defect_count, beat_last, beat_q[SYN_TAG_LSB +: TAG_W], defects};
 
   // Compare the first round after reset or after a last round with zeros
   always_ff @(posedge clk) begin

@@ -15,10 +15,12 @@ module qdec_loader
   input  logic                    round_ready,
   output logic [MAX_VERTICES-1:0] round_defects,
   output logic [TAG_W-1:0]        round_tag,
-  output logic                    round_last
+  output logic                    round_last,
+  output logic [5:0]              round_count
 );
 
-  localparam int ROUND_W = SYN_LAST_BIT + 1;
+  localparam int COUNT_LSB = SYN_LAST_BIT + 1;
+  localparam int ROUND_W = COUNT_LSB + 6;
 
   logic               arriving_q;
   logic               head_valid_q;
@@ -72,5 +74,6 @@ module qdec_loader
   assign round_defects = head_q[MAX_VERTICES-1:0];
   assign round_tag = head_q[SYN_TAG_LSB +: TAG_W];
   assign round_last = head_q[SYN_LAST_BIT];
+  assign round_count = head_q[COUNT_LSB +: 6];
 
 endmodule

@@ -55,6 +55,7 @@ module qdec_top
   logic [MAX_VERTICES-1:0]                   round_defects;
   logic [TAG_W-1:0]                          round_tag;
   logic                                      round_last;
+  logic [5:0]                                round_count;
 
   // Correction words
   logic                                      commit_valid;
@@ -159,7 +160,8 @@ module qdec_top
     .round_ready   (round_ready),
     .round_defects (round_defects),
     .round_tag     (round_tag),
-    .round_last    (round_last)
+    .round_last    (round_last),
+    .round_count   (round_count)
   );
 
   // Window and blossom controller
@@ -171,6 +173,7 @@ module qdec_top
     .round_defects (round_defects),
     .round_tag     (round_tag),
     .round_last    (round_last),
+    .round_count   (round_count),
     .commit_valid  (commit_valid),
     .commit_word   (commit_word),
     .commit_ready  (commit_ready),

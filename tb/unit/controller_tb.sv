@@ -14,6 +14,8 @@ module controller_tb
   localparam int POINTER_GROUP = (NUM_VERTICES + LINK_PHASES - 1) / LINK_PHASES;
   localparam int POINTER_LINK_W = POINTER_GROUP * POINTER_W;
   localparam int RING_STAGES = NUM_TILES * (1 + NUM_EDGES);
+  localparam int COUNT_W = 6;
+  localparam int CORR_COUNT_LSB = 91;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -30,6 +32,7 @@ module controller_tb
   logic [MAX_VERTICES-1:0] round_defects;
   logic [TAG_W-1:0]        round_tag;
   logic                    round_last;
+  logic [COUNT_W-1:0]      round_count;
   logic                    commit_valid;
   logic [CORR_W-1:0]       commit_word;
   logic                    commit_ready;
@@ -63,6 +66,7 @@ module controller_tb
     .round_defects (round_defects),
     .round_tag     (round_tag),
     .round_last    (round_last),
+    .round_count   (round_count),
     .commit_valid  (commit_valid),
     .commit_word   (commit_word),
     .commit_ready  (commit_ready),
@@ -287,11 +291,34 @@ module controller_tb
   string case_dir;
   logic [63:0] beats [$];
   logic [CORR_W-1:0] expected [$];
+  logic [COUNT_W-1:0] counts [$];
   logic [RING_W-1:0] ring_values [$];
   int errors = 0;
   int late_errors;
   int words_seen = 0;
+  int counted_words = 0;
+  int counted_overflow_words = 0;
   longint cycles = 0;
+
+  // Count the defects of the patch's vertices alone
+  function automatic logic [COUNT_W-1:0] defect_count(logic [MAX_VERTICES-1:0] defects);
+    int count;
+    count = 0;
+    for (int vertex = 0; vertex < NUM_VERTICES; vertex++) begin
+      count += int'(defects[vertex]);
+    end
+    return COUNT_W'(count);
+  endfunction
+
+  // Form the count of every round from the beats, one word per round in order
+  function automatic void form_counts();
+    logic [MAX_VERTICES-1:0] previous;
+    previous = '0;
+    foreach (beats[index]) begin
+      counts.push_back(defect_count(beats[index][MAX_VERTICES-1:0] ^ previous));
+      previous = beats[index][SYN_LAST_BIT] ? '0 : beats[index][MAX_VERTICES-1:0];
+    end
+  endfunction
 
   function automatic void read_case();
     int handle;
@@ -421,6 +448,17 @@ module controller_tb
         $error("word %0d: got %h, expected %h", words_seen, commit_word, expected[words_seen]);
         errors <= errors + 1;
       end
+      if (words_seen < counts.size()) begin
+        if (commit_word[CORR_W-1:CORR_COUNT_LSB] !== {31'd0, counts[words_seen]}) begin
+          $error("word %0d: count %0d in bits 96:91 with %h above, expected %0d", words_seen,
+                 commit_word[CORR_COUNT_LSB +: COUNT_W], commit_word[CORR_W-1:CORR_COUNT_LSB+COUNT_W],
+                 counts[words_seen]);
+          errors <= errors + 1;
+        end else if (counts[words_seen] != 0) begin
+          counted_words <= counted_words + 1;
+          counted_overflow_words <= counted_overflow_words + int'(commit_word[CORR_OVERFLOW_BIT]);
+        end
+      end
       words_seen <= words_seen + 1;
     end
   end
@@ -443,10 +481,12 @@ module controller_tb
     round_defects = '0;
     round_tag = '0;
     round_last = 1'b0;
+    round_count = '0;
     if (round_valid) begin
       round_defects = beats[beat_index][MAX_VERTICES-1:0] ^ previous_outcomes;
       round_tag = beats[beat_index][SYN_TAG_LSB +: TAG_W];
       round_last = beats[beat_index][SYN_LAST_BIT];
+      round_count = defect_count(round_defects);
     end
   end
 
@@ -464,6 +504,7 @@ module controller_tb
       case_dir = "tests/cases";
     end
     read_case();
+    form_counts();
     $display("case %s: %0d beats, %0d words, %0d ring stages, table limit %0d",
              case_name, beats.size(), expected.size(), ring_values.size(), LIMIT);
 
@@ -512,8 +553,8 @@ module controller_tb
       $error("timeout after %0d cycles: %0d of %0d words", cycles, words_seen, expected.size());
       late_errors = 1;
     end
-    $display("case %s: %0d words checked, %0d errors, %0d cycles, worst slide %0d cycles", case_name, words_seen,
-             errors + late_errors, cycles, slide_worst);
+    $display("case %s: %0d words checked, %0d errors, %0d cycles, worst slide %0d cycles, %0d counts above 0 (%0d with overflow)",
+             case_name, words_seen, errors + late_errors, cycles, slide_worst, counted_words, counted_overflow_words);
     if (errors + late_errors == 0) begin
       $display("PASS %s", case_name);
     end else begin

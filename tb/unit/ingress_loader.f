@@ -1,4 +1,5 @@
 rtl/common/qdec_pkg.sv
+rtl/common/qdec_graph_pkg.sv
 tb/models/INVx1_ASAP7_75t_L.sv
 tb/models/AO22x1_ASAP7_75t_L.sv
 rtl/common/qdec_reset_sync.sv

@@ -2,6 +2,7 @@
 # Controller tests against the model's vectors
 
 # SIM_RUN names the simulator hook, and CASES may name a subset of the cases.
+# THREADS sets the simulator's threads and the number of Verilator runs at once.
 
 set -u
 
@@ -68,10 +69,21 @@ for limit in 128 1; do
     status=1
     continue
   fi
+  echo "verilator: running $(echo $wanted | wc -w) cases, up to $threads at a time"
+  for name in $wanted; do
+    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+      wait -n
+    done
+    log="$build/verilator_$name.log"
+    rm -f "$log.code"
+    ( "$dir/Vcontroller_tb" +case="$name" > "$log" 2>&1; echo $? > "$log.code" ) &
+  done
+  wait
+
+  # judge in case order, a run that left no exit code as failed
   for name in $wanted; do
     log="$build/verilator_$name.log"
-    "$dir/Vcontroller_tb" +case="$name" > "$log" 2>&1
-    judge verilator "$name" "$log" $?
+    judge verilator "$name" "$log" "$(cat "$log.code" 2>/dev/null || echo 1)"
   done
 done
 

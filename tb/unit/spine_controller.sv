@@ -11,6 +11,7 @@ module qdec_controller
   input  logic [MAX_VERTICES-1:0] round_defects,
   input  logic [TAG_W-1:0]        round_tag,
   input  logic                    round_last,
+  input  logic [5:0]              round_count,
 
   output logic                    commit_valid,
   output logic [CORR_W-1:0]       commit_word,
@@ -39,11 +40,32 @@ module qdec_controller
   output logic                    apply_ack
 );
 
-  // Take no rounds and commit nothing
-  assign round_ready = 1'b0;
-  assign commit_valid = 1'b0;
-  assign commit_word = '0;
+  localparam int CORR_COUNT_LSB = 91;
+
   assign apply_ack = 1'b0;
+
+  // Commit a word for every round taken, holding the round's tag, last-round
+  // flag and defect count in their places of the correction word
+  assign round_ready = !commit_valid || commit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else if (round_valid && round_ready) begin
+      commit_valid <= 1'b1;
+    end else if (commit_ready) begin
+      commit_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_valid && round_ready) begin
+      commit_word <= '0;
+      commit_word[CORR_TAG_LSB +: TAG_W] <= round_tag;
+      commit_word[CORR_LAST_BIT] <= round_last;
+      commit_word[CORR_COUNT_LSB +: 6] <= round_count;
+    end
+  end
 
   // Register the command that the testbench has set up, as the real controller registers its own
   always_ff @(posedge clk) begin

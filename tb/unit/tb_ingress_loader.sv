@@ -2,8 +2,11 @@
 
 module tb_ingress_loader;
   import qdec_pkg::*;
+  import qdec_graph_pkg::*;
 
-  localparam int ROUND_W = SYN_LAST_BIT + 1;
+  localparam int COUNT_W = 6;
+  localparam int HISTORY_COUNT_LSB = 49;
+  localparam int ROUND_W = SYN_LAST_BIT + 1 + COUNT_W;
   localparam int DEPTH = 256;
   localparam int BUFFERED = DEPTH + 2;
 
@@ -23,6 +26,7 @@ module tb_ingress_loader;
   logic [MAX_VERTICES-1:0] round_defects;
   logic [TAG_W-1:0]        round_tag;
   logic                    round_last;
+  logic [COUNT_W-1:0]      round_count;
 
   always #0.5 clk = ~clk;
 
@@ -58,21 +62,35 @@ module tb_ingress_loader;
     .round_ready   (round_ready),
     .round_defects (round_defects),
     .round_tag     (round_tag),
-    .round_last    (round_last)
+    .round_last    (round_last),
+    .round_count   (round_count)
   );
 
   // Scoreboard
   logic [ROUND_W-1:0]      expected[$];
+  logic [COUNT_W-1:0]      history_counts[$];
+  bit                      counts_seen[2**COUNT_W];
   logic [MAX_VERTICES-1:0] previous = '0;
   int                      errors = 0;
   int                      accepted = 0;
   int                      delivered = 0;
   int                      contended = 0;
+  int                      history_checked = 0;
   int                      valid_percent = 50;
   int                      ready_percent = 50;
   int                      last_percent = 10;
   bit                      drive_random = 1'b1;
   logic [255:0]            written = '0;
+
+  // Count the defects of the patch's vertices alone
+  function automatic logic [COUNT_W-1:0] defect_count(logic [MAX_VERTICES-1:0] defects);
+    int count;
+    count = 0;
+    for (int vertex = 0; vertex < NUM_VERTICES; vertex++) begin
+      count += int'(defects[vertex]);
+    end
+    return COUNT_W'(count);
+  endfunction
 
   function automatic logic [SYN_W-1:0] random_beat();
     logic [SYN_W-1:0] beat;
@@ -85,6 +103,8 @@ module tb_ingress_loader;
   always @(negedge clk) begin
     logic [ROUND_W-1:0] round;
     logic [ROUND_W-1:0] want;
+    logic [MAX_VERTICES-1:0] defects;
+    logic [COUNT_W-1:0] count;
 
     if (!rst_n) begin
       if (syn_ready) begin
@@ -92,20 +112,24 @@ module tb_ingress_loader;
         errors++;
       end
       expected.delete();
+      history_counts.delete();
       previous = '0;
       written = '0;
     end else begin
 
       // Model the defect forming
       if (syn_valid && syn_ready) begin
-        expected.push_back({syn_data[SYN_LAST_BIT], syn_data[SYN_TAG_LSB +: TAG_W], syn_data[MAX_VERTICES-1:0] ^ previous});
+        defects = syn_data[MAX_VERTICES-1:0] ^ previous;
+        count = defect_count(defects);
+        expected.push_back({count, syn_data[SYN_LAST_BIT], syn_data[SYN_TAG_LSB +: TAG_W], defects});
+        history_counts.push_back(count);
         previous = syn_data[SYN_LAST_BIT] ? '0 : syn_data[MAX_VERTICES-1:0];
         accepted++;
       end
 
       // Compare delivered rounds in order
       if (round_valid && round_ready) begin
-        round = {round_last, round_tag, round_defects};
+        round = {round_count, round_last, round_tag, round_defects};
         if ($isunknown(round)) begin
           $error("round %0d has unknown bits: %h", delivered, round);
           errors++;
@@ -118,12 +142,25 @@ module tb_ingress_loader;
             $error("round %0d is %h, expected %h", delivered, round, want);
             errors++;
           end
+          counts_seen[round_count] = 1'b1;
         end
         delivered++;
       end
 
       // Check that no entry is read before it is written or written over before it is read
       if (u_ingress.u_history.enable && u_ingress.u_history.write) begin
+        if (history_counts.size() == 0) begin
+          $error("history written with no beat taken");
+          errors++;
+        end else begin
+          count = history_counts.pop_front();
+          history_checked++;
+          if (u_ingress.u_history.write_data[HISTORY_COUNT_LSB +: COUNT_W] !== count) begin
+            $error("entry %0d holds count %0d in bits 54:49, expected %0d", u_ingress.u_history.address,
+                   u_ingress.u_history.write_data[HISTORY_COUNT_LSB +: COUNT_W], count);
+            errors++;
+          end
+        end
         if (written[u_ingress.u_history.address]) begin
           $error("entry %0d written over before it was read", u_ingress.u_history.address);
           errors++;
@@ -159,6 +196,36 @@ module tb_ingress_loader;
       round_ready = ($urandom_range(99) < ready_percent);
     end
   end
+
+  // Offer one beat and hold it until it is taken
+  task automatic send_beat(logic [SYN_W-1:0] beat);
+    syn_valid = 1'b1;
+    syn_data = beat;
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (!taken);
+    syn_valid = 1'b0;
+  endtask
+
+  // Give a beat exactly the given outcomes among the patch's vertices, with
+  // every outcome bit above the patch and every reserved bit set
+  function automatic logic [SYN_W-1:0] patch_beat(int ones, bit last);
+    logic [SYN_W-1:0] beat;
+    int vertex;
+    beat = '1;
+    beat[NUM_VERTICES-1:0] = '0;
+    beat[SYN_TAG_LSB +: TAG_W] = TAG_W'($urandom);
+    beat[SYN_LAST_BIT] = last;
+    while (ones > 0) begin
+      vertex = $urandom_range(NUM_VERTICES - 1);
+      if (!beat[vertex]) begin
+        beat[vertex] = 1'b1;
+        ones--;
+      end
+    end
+    return beat;
+  endfunction
 
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge clk);
@@ -215,6 +282,28 @@ module tb_ingress_loader;
     round_ready = 1'b1;
     drain();
     $display("tb_ingress_loader: %0d beats, %0d rounds, %0d contended cycles", accepted, delivered, contended);
+
+    // Close the stream, then send one-round streams of every count
+    $display("tb_ingress_loader: counts 0 to %0d", NUM_VERTICES);
+    round_ready = 1'b1;
+    send_beat(random_beat() | (SYN_W'(1) << SYN_LAST_BIT));
+    for (int ones = 0; ones <= NUM_VERTICES; ones++) begin
+      send_beat(patch_beat(ones, 1'b1));
+    end
+
+    // Send a stream of every vertex and then two, and a stream of two after it
+    begin
+      logic [SYN_W-1:0] beat;
+      beat = patch_beat(NUM_VERTICES, 1'b0);
+      send_beat(beat);
+      beat[0] = ~beat[0];
+      beat[NUM_VERTICES-1] = ~beat[NUM_VERTICES-1];
+      beat[SYN_LAST_BIT] = 1'b1;
+      send_beat(beat);
+      send_beat(patch_beat(2, 1'b0));
+      send_beat(patch_beat(0, 1'b1));
+    end
+    drain();
 
     // Fill the history while the controller takes nothing
     $display("tb_ingress_loader: fill");
@@ -280,7 +369,14 @@ module tb_ingress_loader;
       $error("%0d rounds never delivered", expected.size());
       errors++;
     end
+    for (int count = 0; count <= NUM_VERTICES; count++) begin
+      if (!counts_seen[count]) begin
+        $error("no round delivered with a count of %0d", count);
+        errors++;
+      end
+    end
     $display("tb_ingress_loader: %0d beats, %0d rounds, %0d contended cycles", accepted, delivered, contended);
+    $display("tb_ingress_loader: %0d history counts checked", history_checked);
     if (errors != 0) begin
       $fatal(1, "tb_ingress_loader: FAIL, %0d errors", errors);
     end
