@@ -104,13 +104,21 @@ $(TILE)/global.odb: $(TILE)/global.inputs
 	@echo "tile: global placement"
 	$(call pnr,flow/tile/global.tcl,$(TILE)/global.log,timed)
 
+# Spare cell groups
+$(TILE)/spares.inputs: $(TILE)/global.odb flow/tile/spares.tcl flow/common/spares.tcl flow/tile/settings.tcl FORCE
+	$(stamp)
+
+$(TILE)/spares.odb: $(TILE)/spares.inputs
+	@echo "tile: spare cells"
+	$(call pnr,flow/tile/spares.tcl,$(TILE)/spares.log,)
+
 # Repair and detailed placement
-$(TILE)/place.inputs: $(TILE)/global.odb flow/tile/place.tcl FORCE
+$(TILE)/place.inputs: $(TILE)/spares.odb flow/tile/place.tcl flow/common/check_constraints.tcl flow/common/check_clocks.tcl FORCE
 	$(stamp)
 
 $(TILE)/place.odb: $(TILE)/place.inputs
 	@echo "tile: repair and detailed placement"
-	$(call pnr,flow/tile/place.tcl,$(TILE)/place.log,placement power_grid clocked timed)
+	$(call pnr,flow/tile/place.tcl,$(TILE)/place.log,placement power_grid)
 	@cat $(TILE)/place_timing.rpt
 
 # Picture of the placed tile
@@ -119,14 +127,14 @@ $(TILE)/place.png: $(TILE)/place.odb flow/common/picture.tcl
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
 
 # Clock trees, then setup and hold repair on both corners
-STAGE_COMMON := flow/common/corners.tcl flow/common/stage_report.tcl constraints/qdec_tile.flow.sdc
+STAGE_COMMON := flow/common/corners.tcl flow/common/stage_report.tcl flow/common/check_clocks.tcl constraints/qdec_tile.flow.sdc
 $(TILE)/cts.inputs: $(TILE)/place.odb flow/tile/cts.tcl flow/common/clock_nets.tcl flow/common/scan_order.tcl \
     flow/common/port_latency.tcl tools/pnr_hooks.tcl $(STAGE_COMMON) $(TILE_SDC) $(FLOW_LIBS_FF) FORCE
 	$(stamp)
 
 $(TILE)/cts.odb: $(TILE)/cts.inputs
 	@echo "tile: clock tree"
-	$(call pnr,flow/tile/cts.tcl,$(TILE)/cts.log,placement power_grid clocked timed)
+	$(call pnr,flow/tile/cts.tcl,$(TILE)/cts.log,placement power_grid)
 
 # Global and detailed routing, then repair on extracted wires
 $(TILE)/route.inputs: $(TILE)/cts.odb flow/tile/route.tcl tools/pnr_hooks.tcl $(STAGE_COMMON) FORCE
@@ -134,7 +142,7 @@ $(TILE)/route.inputs: $(TILE)/cts.odb flow/tile/route.tcl tools/pnr_hooks.tcl $(
 
 $(TILE)/route.odb: $(TILE)/route.inputs
 	@echo "tile: routing"
-	$(call pnr,flow/tile/route.tcl,$(TILE)/route.log,placement power_grid clocked timed routed route_violations antennas)
+	$(call pnr,flow/tile/route.tcl,$(TILE)/route.log,placement power_grid routed route_violations antennas)
 
 # Fill, final checks, DEF and parasitics
 $(TILE)/final.inputs: $(TILE)/route.odb flow/tile/finish.tcl flow/common/port_latency.tcl $(STAGE_COMMON) FORCE
@@ -142,7 +150,7 @@ $(TILE)/final.inputs: $(TILE)/route.odb flow/tile/finish.tcl flow/common/port_la
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef $(TILE)/final.v &: $(TILE)/final.inputs
 	@echo "tile: fill and final checks"
-	$(call pnr,flow/tile/finish.tcl,$(TILE)/finish.log,placement power_grid clocked timed routed route_violations)
+	$(call pnr,flow/tile/finish.tcl,$(TILE)/finish.log,placement power_grid routed route_violations)
 
 # Picture of the routed tile
 $(TILE)/route.png: $(TILE)/route.odb flow/common/picture.tcl
@@ -164,21 +172,21 @@ $(TILE)/qdec_tile.gds: $(TILE)/final.def flow/common/gds_merge.py
 # Views for the top, one corner to a session: the abstract with the slow
 # timing view, then the typical and fast ones
 VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef flow/tile/views.tcl constraints/qdec_tile.view.sdc \
-  constraints/qdec_tile.common.sdc tools/pnr_hooks.tcl
+  constraints/qdec_tile.common.sdc tools/pnr_hooks.tcl flow/common/check_clocks.tcl
 
 $(TILE)/qdec_tile_slow.lib $(TILE)/qdec_tile.lef &: $(VIEW_INPUTS)
 	@echo "tile: abstract and slow view"
-	VIEW_CORNER=slow $(call pnr,flow/tile/views.tcl,$(TILE)/views_slow.log,timed)
+	VIEW_CORNER=slow $(call pnr,flow/tile/views.tcl,$(TILE)/views_slow.log,)
 
 $(TILE)/qdec_tile_typical.lib $(TILE)/qdec_tile_fast.lib: $(TILE)/qdec_tile_%.lib: $(VIEW_INPUTS) $(FLOW_LIBS_TT)
 	@echo "tile: $* view"
-	VIEW_CORNER=$* $(call pnr,flow/tile/views.tcl,$(TILE)/views_$*.log,timed)
+	VIEW_CORNER=$* $(call pnr,flow/tile/views.tcl,$(TILE)/views_$*.log,)
 
 # Clock insertion at the port registers, which the top's tree meets
 $(TILE)/port_clock.txt: $(TILE)/final.odb $(TILE)/final.spef flow/tile/port_clock.tcl constraints/qdec_tile.view.sdc \
     constraints/qdec_tile.common.sdc
 	@echo "tile: port register clock"
-	$(call pnr,flow/tile/port_clock.tcl,$(TILE)/port_clock.log,timed)
+	$(call pnr,flow/tile/port_clock.tcl,$(TILE)/port_clock.log,)
 
 # Whole sign-off of the tile
 signoff-tile: $(TILE)/qdec_tile.gds $(TILE)/final.def views
@@ -268,24 +276,33 @@ $(TOP)/global.odb: $(TOP)/global.inputs
 	@echo "top: global placement"
 	$(call top_pnr,flow/top/global.tcl,$(TOP)/global.log,timed)
 
+# Spare cell groups
+$(TOP)/spares.inputs: $(TOP)/global.odb flow/top/spares.tcl flow/common/spares.tcl $(TOP_GEOMETRY) FORCE
+	$(stamp)
+
+$(TOP)/spares.odb: $(TOP)/spares.inputs
+	@echo "top: spare cells"
+	$(call top_pnr,flow/top/spares.tcl,$(TOP)/spares.log,)
+
 # Repair and detailed placement
-$(TOP)/place.inputs: $(TOP)/global.odb flow/top/place.tcl $(TOP_SDC) $(TOP_LIBS_SS) FORCE
+$(TOP)/place.inputs: $(TOP)/spares.odb flow/top/place.tcl flow/common/check_constraints.tcl flow/common/check_clocks.tcl \
+    $(TOP_SDC) $(TOP_LIBS_SS) FORCE
 	$(stamp)
 
 $(TOP)/place.odb: $(TOP)/place.inputs
 	@echo "top: repair and detailed placement"
-	$(call top_pnr,flow/top/place.tcl,$(TOP)/place.log,placement power_grid clocked timed)
+	$(call top_pnr,flow/top/place.tcl,$(TOP)/place.log,placement power_grid)
 	@cat $(TOP)/place_timing.rpt
 
 # Clock trees, then setup and hold repair on both corners
-TOP_STAGE_COMMON := flow/top/settings.tcl flow/common/corners.tcl flow/common/stage_report.tcl \
+TOP_STAGE_COMMON := flow/top/settings.tcl flow/common/corners.tcl flow/common/stage_report.tcl flow/common/check_clocks.tcl \
   flow/top/clock_report.tcl tools/pnr_top_hooks.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF)
 $(TOP)/cts.inputs: $(TOP)/place.odb flow/top/cts.tcl flow/common/scan_order.tcl $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs
 	@echo "top: clock tree"
-	$(call top_pnr,flow/top/cts.tcl,$(TOP)/cts.log,placement power_grid clocked timed)
+	$(call top_pnr,flow/top/cts.tcl,$(TOP)/cts.log,placement power_grid)
 	@cat $(TOP)/cts_timing.rpt
 
 # Global and detailed routing, then repair on extracted wires
@@ -294,7 +311,7 @@ $(TOP)/route.inputs: $(TOP)/cts.odb flow/top/route.tcl $(TILE_VIEWS)/port_clock.
 
 $(TOP)/route.odb: $(TOP)/route.inputs
 	@echo "top: routing"
-	TILE_PORT_CLOCK=$(TILE_VIEWS)/port_clock.txt $(call top_pnr,flow/top/route.tcl,$(TOP)/route.log,placement power_grid clocked timed routed route_violations antennas)
+	TILE_PORT_CLOCK=$(TILE_VIEWS)/port_clock.txt $(call top_pnr,flow/top/route.tcl,$(TOP)/route.log,placement power_grid routed route_violations antennas)
 	@cat $(TOP)/route_timing.rpt
 
 # Clock ECO on the extracted routed layout
@@ -303,7 +320,7 @@ $(TOP)/clock_eco.inputs: $(TOP)/route.odb flow/top/clock_eco.tcl $(TILE_VIEWS)/p
 
 $(TOP)/clock_eco.odb: $(TOP)/clock_eco.inputs
 	@echo "top: clock ECO"
-	TILE_PORT_CLOCK=$(TILE_VIEWS)/port_clock.txt $(call top_pnr,flow/top/clock_eco.tcl,$(TOP)/clock_eco.log,placement power_grid clocked timed routed)
+	TILE_PORT_CLOCK=$(TILE_VIEWS)/port_clock.txt $(call top_pnr,flow/top/clock_eco.tcl,$(TOP)/clock_eco.log,placement power_grid routed)
 
 # Fill, final checks, DEF and parasitics
 $(TOP)/final.inputs: $(TOP)/clock_eco.odb flow/top/finish.tcl $(TOP_STAGE_COMMON) FORCE
@@ -311,7 +328,7 @@ $(TOP)/final.inputs: $(TOP)/clock_eco.odb flow/top/finish.tcl $(TOP_STAGE_COMMON
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/final.inputs
 	@echo "top: fill and final checks"
-	$(call top_pnr,flow/top/finish.tcl,$(TOP)/finish.log,placement power_grid clocked timed routed route_violations)
+	$(call top_pnr,flow/top/finish.tcl,$(TOP)/finish.log,placement power_grid routed route_violations)
 	@cat $(TOP)/final_timing.rpt
 
 # Stream the final DEF with the tile's layout and the kit's cells. The

@@ -58,13 +58,13 @@ TOP_VIEW_FILES := $(addprefix $(HANDOFF)/qdec_top/qdec_top,.lef _slow.lib _typic
 $(HANDOFF)/qdec_top/qdec_top_slow.lib $(HANDOFF)/qdec_top/qdec_top.lef &: $(TOP_VIEW_INPUTS) $(ROUTED_TILE)/qdec_tile_slow.lib
 	@echo "handoff: top abstract and slow view"
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW_CORNER=slow VIEW_OUT=$(@D) $(call top_pnr,flow/top/views.tcl,$(HANDOFF_LOGS)/top_views_slow.log,timed)
+	VIEW_CORNER=slow VIEW_OUT=$(@D) $(call top_pnr,flow/top/views.tcl,$(HANDOFF_LOGS)/top_views_slow.log,)
 
 $(HANDOFF)/qdec_top/qdec_top_typical.lib $(HANDOFF)/qdec_top/qdec_top_fast.lib: $(HANDOFF)/qdec_top/qdec_top_%.lib: \
     $(TOP_VIEW_INPUTS) $(ROUTED_TILE)/qdec_tile_%.lib
 	@echo "handoff: top $* view"
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW_CORNER=$* VIEW_OUT=$(@D) $(call top_pnr,flow/top/views.tcl,$(HANDOFF_LOGS)/top_views_$*.log,timed)
+	VIEW_CORNER=$* VIEW_OUT=$(@D) $(call top_pnr,flow/top/views.tcl,$(HANDOFF_LOGS)/top_views_$*.log,)
 
 # The fast session reads the SRAM copies under their fast library names
 $(HANDOFF)/qdec_top/qdec_top_fast.lib: \

@@ -70,4 +70,5 @@ report_port_latency core_clk $build/cts_latency.rpt
 source flow/common/stage_report.tcl
 stage_report cts
 
+source flow/common/check_clocks.tcl
 write_db $build/cts.odb

@@ -1,14 +1,11 @@
 # Tile placement repair and legalization
 
 source flow/tile/settings.tcl
-read_db $build/global.odb
+read_db $build/spares.odb
 source flow/common/kit.tcl
 read_sdc constraints/qdec_tile.func.sdc
 
-# Stop on an unconstrained endpoint or port
-if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops]} {
-  error "the constraints leave paths untimed"
-}
+source flow/common/check_constraints.tcl
 
 # Buffer long and heavy nets
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ foreach lib $::env(FLOW_LIBS_SS) {
 set ::clock_tree_built 1
 read_sdc constraints/qdec_tile.view.sdc
 read_spef $build/final.spef
+source flow/common/check_clocks.tcl
 
 # Collect the clock pins of the registers behind bc_* and ahead of rd_*,
 # which meet the spine's registers at the top

@@ -59,5 +59,6 @@ routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 stage_report route
 
+source flow/common/check_clocks.tcl
 write_db $build/route.odb
 write_def $build/route.def

@@ -45,3 +45,17 @@ set clock_layers M4-M6
 
 # Placement
 set place_density 0.70
+
+# Spares
+# One group of each cell type, a grid of groups over the units' cells, and
+# the inputs of each group tied low by tie cells of at most 16 loads.
+set spare_cells {SDFHx1_ASAP7_75t_L 1 FAx1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_units {node u_tile_node.* link u_link.* vertices *u_vertex.* edges *u_edge.*}
+set spare_columns 5
+set spare_rows 5
+set spare_line_width 3.6
+set spare_search 12.0

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/qdec_tile.view.sdc
 read_spef $build/final.spef
 
+source flow/common/check_clocks.tcl
 write_timing_model -library_name qdec_tile_$corner -cell_name $design $build/${design}_$corner.lib
 
 # Write the abstract with the slow view. Every layer that the tile uses is

@@ -154,4 +154,5 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == CLK"] 
     }
 }
 
+source flow/common/check_clocks.tcl
 write_db $build/clock_eco.odb

@@ -76,4 +76,5 @@ report_clock_skew > $build/cts_skew.rpt
 source flow/common/stage_report.tcl
 stage_report cts
 
+source flow/common/check_clocks.tcl
 write_db $build/cts.odb

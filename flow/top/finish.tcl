@@ -21,6 +21,7 @@ if {$markers > 0} {
 }
 
 # Write the layout before extraction
+source flow/common/check_clocks.tcl
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

@@ -2,7 +2,7 @@
 
 source flow/top/settings.tcl
 source tools/pnr_top_hooks.tcl
-read_db $build/global.odb
+read_db $build/spares.odb
 skip_noise_cures
 source flow/common/kit.tcl
 
@@ -19,10 +19,7 @@ if {[llength [get_lib_cells -quiet */qdec_tile]] == 0} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Stop on an unconstrained endpoint or port
-if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops]} {
-    error "the constraints leave paths untimed"
-}
+source flow/common/check_constraints.tcl
 
 # Buffer the ports, then repair slew, load and setup
 estimate_parasitics -placement

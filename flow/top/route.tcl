@@ -95,5 +95,6 @@ if {[check_antennas -report_file $build/route_antennas.rpt] > 0} {
 routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
 stage_report route
 
+source flow/common/check_clocks.tcl
 write_db $build/route.odb
 write_def $build/route.def

@@ -93,3 +93,18 @@ foreach flavour {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# Spares
+# Three flops to a group, a grid of groups along the spine's units, and the
+# inputs of each group tied low by tie cells of at most 16 loads.
+set spare_cells {SDFHx1_ASAP7_75t_L 3 FAx1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_units {ingress u_ingress.* loader u_loader.* controller u_ctrl.* committer u_committer.*
+  reduce u_reduce.* ring u_ring_ctrl.*}
+set spare_columns 12
+set spare_rows 2
+set spare_line_width 4.4
+set spare_search 20.0

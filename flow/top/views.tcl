@@ -17,6 +17,7 @@ read_sdc constraints/qdec_top.view.sdc
 read_spef $build/final.spef
 
 set views $::env(VIEW_OUT)
+source flow/common/check_clocks.tcl
 write_timing_model -library_name qdec_top_$corner -cell_name $design $views/${design}_$corner.lib
 
 # Write the abstract with the slow view. Every layer that the top uses is
