@@ -107,7 +107,7 @@ foreach {cell count} $spare_cells {
 set inputs 0
 foreach entry $masters {
   foreach term [[lindex $entry 2] getMTerms] {
-    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+    if {[$term getSigType] in {SIGNAL CLOCK} && [$term getIoType] eq "INPUT"} {
       incr inputs
     }
   }
@@ -257,7 +257,7 @@ for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
           set inst [odb::dbInst_create $block $master ${prefix}_${base}_$index]
           foreach term [$inst getITerms] {
             set mterm [$term getMTerm]
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
               $term connect [lindex $ties $tie_index]
               incr tie_load
               if {$tie_load == $spare_tie_fanout} {
