@@ -11,6 +11,7 @@ OCV_DERATE = 0.05
 MIN_ANNOTATED = 0.99
 PHYSICAL_ONLY = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)\s+\S+\s*\(\s*\)\s*;\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
+SPARE = re.compile(r"^(u_tile\d+/)?spare_g\d+_\w+/\w+$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
 
@@ -154,13 +155,18 @@ def summary(args):
         if len(counts) != 2:
             failures.append(f"{name}: no parasitic annotation report")
         else:
-            missing = sum(int(count) for count, _ in counts)
-            drivers = int(figures.get("drivers", "0"))
+            # Leave out the spare cells' outputs, which stay open until a
+            # change uses them and so have no wire to annotate
+            pins = re.findall(r"^\s*(\S+/\S+|\S+)\s*$", report.split("drivers.", 1)[-1], re.M)
+            spares = [pin for pin in pins if SPARE.match(pin)]
+            pins = [pin for pin in pins if not SPARE.match(pin)]
+            missing = sum(int(count) for count, _ in counts) - len(spares)
+            drivers = int(figures.get("drivers", "0")) - len(spares)
             share = 1 - missing / drivers if drivers else 0.0
-            print(f"flat_timing:   {missing} of {drivers} drivers without full parasitics, {share:.2%} annotated")
+            print(f"flat_timing:   {missing} of {drivers} drivers without full parasitics, {share:.2%} annotated, "
+                  f"{len(spares)} open spare outputs left out")
             if share < MIN_ANNOTATED:
                 failures.append(f"{name}: parasitics annotate {share:.2%} of the drivers (at least {MIN_ANNOTATED:.0%})")
-            pins = re.findall(r"^\s*(\S+/\S+|\S+)\s*$", report.split("drivers.", 1)[-1], re.M)
             levels = {}
             for pin in pins:
                 level = pin.split("/")[0] if pin.startswith("u_tile") and "/" in pin else "top"
