@@ -28,7 +28,6 @@ if {$markers > 0} {
 }
 
 # Write the layout before extraction
-source flow/common/check_clocks.tcl
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
@@ -37,6 +36,7 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+source flow/common/check_clocks.tcl
 source flow/common/port_latency.tcl
 report_port_latency core_clk $build/final_latency.rpt
 report_clock_skew > $build/final_skew.rpt

@@ -21,7 +21,6 @@ if {$markers > 0} {
 }
 
 # Write the layout before extraction
-source flow/common/check_clocks.tcl
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
@@ -30,6 +29,7 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+source flow/common/check_clocks.tcl
 source flow/top/clock_report.tcl
 report_tile_clocks $build/final_clocks.rpt
 report_clock_skew > $build/final_skew.rpt
