@@ -137,7 +137,8 @@ $(TILE)/cts.odb: $(TILE)/cts.inputs
 	$(call pnr,flow/tile/cts.tcl,$(TILE)/cts.log,placement power_grid)
 
 # Global and detailed routing, then repair on extracted wires
-$(TILE)/route.inputs: $(TILE)/cts.odb flow/tile/route.tcl tools/pnr_hooks.tcl $(STAGE_COMMON) FORCE
+$(TILE)/route.inputs: $(TILE)/cts.odb flow/tile/route.tcl flow/common/port_leaves.tcl flow/common/reroute.tcl tools/pnr_hooks.tcl \
+    $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TILE)/route.odb: $(TILE)/route.inputs
@@ -297,7 +298,7 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 # Clock trees, then setup and hold repair on both corners
 TOP_STAGE_COMMON := flow/top/settings.tcl flow/common/corners.tcl flow/common/stage_report.tcl flow/common/check_clocks.tcl \
   flow/top/clock_report.tcl tools/pnr_top_hooks.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF)
-$(TOP)/cts.inputs: $(TOP)/place.odb flow/top/cts.tcl flow/common/scan_order.tcl $(TOP_STAGE_COMMON) FORCE
+$(TOP)/cts.inputs: $(TOP)/place.odb flow/top/cts.tcl flow/common/port_leaves.tcl flow/common/scan_order.tcl $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs
@@ -315,7 +316,8 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 	@cat $(TOP)/route_timing.rpt
 
 # Clock ECO on the extracted routed layout
-$(TOP)/clock_eco.inputs: $(TOP)/route.odb flow/top/clock_eco.tcl $(TILE_VIEWS)/port_clock.txt $(TOP_STAGE_COMMON) FORCE
+$(TOP)/clock_eco.inputs: $(TOP)/route.odb flow/top/clock_eco.tcl flow/common/port_leaves.tcl flow/common/reroute.tcl \
+    $(TILE_VIEWS)/port_clock.txt $(TOP_STAGE_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/clock_eco.odb: $(TOP)/clock_eco.inputs

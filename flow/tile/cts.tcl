@@ -34,11 +34,40 @@ puts "cts: [llength $port_nets] port nets held"
 # kit's fitted value, which is close to M2 and overstates the tree's delay.
 set_wire_rc -clock -layer M5
 
+# Give the port registers a subtree of their own
+# The registers behind bc_* and ahead of rd_* meet the spine's registers at
+# the top, so their spread counts against the port register skew. On
+# shared leaves it reached 20 ps, and on a subtree of their own the tree
+# builder balances them among themselves. The top's delay buffer on the
+# tile's clock pin then meets them as one group.
+set port_pins {}
+foreach pin [concat [get_fanout -from [get_ports bc_*] -endpoints_only] [get_fanin -to [get_ports rd_*] -startpoints_only]] {
+  if {[catch {get_property $pin instance} cell] || $cell eq ""} continue
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+    dict set port_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+set port_pins [dict values $port_pins]
+set x 0.0
+set y 0.0
+set block [ord::get_db_block]
+foreach pin $port_pins {
+  lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+  set x [expr {$x + $pin_x}]
+  set y [expr {$y + $pin_y}]
+}
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $port_pins \
+  -location [list [expr {$x / [llength $port_pins] / $dbu}] [expr {$y / [llength $port_pins] / $dbu}]] \
+  -buffer_name port_clock -net_name port_clock
+detailed_placement
+puts "cts: [llength $port_pins] port registers on a subtree of their own"
+
 # Build both trees with bounded skew
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
 source flow/common/clock_nets.tcl
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L
 

@@ -54,6 +54,23 @@ if {[check_antennas -report_file $build/route_antennas.rpt] > 0} {
   error "antenna violations on the routed tile (build/tile/route_antennas.rpt)"
 }
 
+# Move the port registers onto leaves near their common arrival, trying
+# each pass on new routes and extracted wires
+source flow/common/reroute.tcl
+extract_timing
+set port_pins {}
+foreach pin [concat [get_fanout -from [get_ports bc_*] -endpoints_only] [get_fanin -to [get_ports rd_*] -startpoints_only]] {
+  if {[catch {get_property $pin instance} cell] || $cell eq ""} continue
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+    dict set port_pins [get_full_name $clock_pin] 1
+  }
+}
+set port_pins [dict keys $port_pins]
+proc port_leaf_refresh {nets} {
+  reroute $nets
+}
+source flow/common/port_leaves.tcl
+
 # Repair timing on extracted wires
 routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -39,6 +39,14 @@ set scan_lane_width 8.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 
+# Clock tree
+# Port registers move to leaves within 4 ps of their median arrival, at
+# most 20 um away and at most 3 onto one leaf a pass
+set port_leaf_window 4.0
+set port_leaf_reach 20.0
+set port_leaf_loads 3
+set port_leaf_passes 3
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -8,42 +8,28 @@ set ::clock_tree_built 1
 read_sdc constraints/qdec_top.flow.sdc
 
 # Time the routed clock on extracted wires in both scenes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/clock_eco.spef
-read_spef $build/clock_eco.spef
+source flow/common/reroute.tcl
+extract_timing
 source flow/top/clock_report.tcl
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 
-# Give each tile's clock delay buffer the flavour that brings the tile's
-# port registers closest to the spine registers they talk to. The flavours
-# share one footprint and pin shapes, so no wire changes. The global-route
-# estimate that placed the buffers misses the extracted tree by up to 20 ps.
+# Move the spine port registers onto leaves near their common arrival
+# once more, trying each pass on new routes and extracted wires
+set port_pins {}
 foreach tile [get_cells -filter "ref_name == qdec_tile"] {
-    set name [get_full_name $tile]
-    set pin [get_pins $name/core_clk]
-    set spine_mean [mean_arrival [spine_clock_pins $name] slow]
-    set inst [[[[$block findITerm $name/core_clk] getNet] getFirstOutput] getInst]
-    if {![string match ${name}_clock_delay* [$inst getName]]} {
-        puts [format "clock eco: %s has no delay buffer, %.1f ps from its aim" $name \
-            [tile_clock_error $name $spine_mean]]
-        continue
+    foreach pin [spine_clock_pins [get_full_name $tile]] {
+        dict set port_pins [get_full_name $pin] 1
     }
-    set best ""
-    set best_error 1e30
-    set base [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]
-    foreach flavour $clock_delay_flavours {
-        set master $base$flavour
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        set error [tile_clock_error $name $spine_mean]
-        puts [format "clock eco: %s with %s, %.1f ps from its aim" $name $master $error]
-        if {abs($error) < abs($best_error)} {
-            set best $master
-            set best_error $error
-        }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    puts [format "clock eco: %s keeps %s on %s, %.1f ps from its aim" $name $best [$inst getName] $best_error]
 }
+set port_pins [dict keys $port_pins]
+proc port_leaf_refresh {nets} {
+    reroute $nets
+}
+source flow/common/port_leaves.tcl
 
 # Narrow the spine registers that meet each tile
 # The port register skew is the widest gap between a tile's port registers
@@ -89,6 +75,95 @@ proc port_skew {tile spine_pins} {
     list [expr {max($tile_max - $spine_min, $spine_max - $tile_min)}] \
         [lindex $spine_pins [lsearch -exact -real $times $spine_max]] \
         [lindex $spine_pins [lsearch -exact -real $times $spine_min]]
+}
+
+# Size each tile's clock delay buffer on the extracted layout, or take it
+# out. The global-route estimate that placed the buffers misses the
+# extracted tree by up to 20 ps, and where even the fastest buffer leaves
+# the tile late, the pin is better driven by the leaf itself. Each choice
+# is tried on a route of its own and kept only if it brings the tile's
+# port registers closer to the spine registers they talk to.
+proc delay_buffer {tile} {
+    global block
+    set inst [[[[$block findITerm $tile/core_clk] getNet] getFirstOutput] getInst]
+    if {[string match ${tile}_clock_delay* [$inst getName]]} {
+        return $inst
+    }
+    return ""
+}
+
+# Port register skew with the tile's pin a given time earlier
+proc bypass_skew {tile spine_pins earlier} {
+    set pin [get_pins $tile/core_clk]
+    set slew [get_property $pin slew_max_rise]
+    set arrival [expr {[clock_arrival $pin slow] - $earlier}]
+    set tile_min [expr {$arrival + [port_insertion_at min $slew]}]
+    set tile_max [expr {$arrival + [port_insertion_at max $slew]}]
+    set times [lmap spine_pin $spine_pins {clock_arrival $spine_pin slow}]
+    expr {max($tile_max - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $tile_min)}
+}
+
+foreach tile [get_cells -filter "ref_name == qdec_tile"] {
+    set name [get_full_name $tile]
+    set spine_pins [spine_clock_pins $name]
+    set inst [delay_buffer $name]
+    if {$inst eq ""} {
+        puts [format "clock eco: %s has no delay buffer, port register skew %.1f ps" $name [lindex [port_skew $name $spine_pins] 0]]
+        continue
+    }
+    set error [lindex [port_skew $name $spine_pins] 0]
+    set times [lmap spine_pin $spine_pins {clock_arrival $spine_pin slow}]
+    puts [format "clock eco: %s spine registers from %.1f to %.1f ps" $name [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    set start [[$inst getMaster] getName]
+    puts [format "clock eco: %s with %s, port register skew %.1f ps" $name $start $error]
+
+    # Predict each size and flavour on the present wires, and the bypass
+    # from the buffer's own delay
+    set choices {}
+    foreach cell $clock_delay_cells {
+        foreach flavour $clock_delay_flavours {
+            set master [regsub {_[A-Z]+$} $cell ""]$flavour
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            lappend choices [list [lindex [port_skew $name $spine_pins] 0] $master]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $start]
+    set buffer_delay [expr {[clock_arrival [get_pins [$inst getName]/Y] slow] - [clock_arrival [get_pins [$inst getName]/A] slow]}]
+    lappend choices [list [bypass_skew $name $spine_pins $buffer_delay] bypass]
+    set choice [lindex [lsort -real -index 0 $choices] 0]
+    lassign $choice predicted master
+    if {$master eq $start || $predicted > $error - 1.0} {
+        puts [format "clock eco: %s keeps %s, port register skew %.1f ps" $name $start $error]
+        continue
+    }
+
+    # Try it on new routes, and keep it if the extracted layout agrees
+    begin_trial
+    if {$master eq "bypass"} {
+        estimate_parasitics -placement
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach term [$output getITerms] {
+            if {[$term getInst] ne $inst} {
+                $term disconnect
+                $term connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        reroute [list $input]
+    } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        reroute [cell_nets $inst]
+    }
+    set new_error [lindex [port_skew $name $spine_pins] 0]
+    if {$new_error < $error - 0.5} {
+        end_trial -keep
+        puts [format "clock eco: %s takes %s, port register skew %.1f ps (%.1f predicted)" $name $master $new_error $predicted]
+    } else {
+        end_trial -undo
+        puts [format "clock eco: %s keeps %s, port register skew %.1f ps; %s gave %.1f" $name $start $error $master $new_error]
+    }
 }
 
 # Try the other flavour of a clock buffer, and give the gap it leaves
@@ -153,6 +228,10 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == CLK"] 
         puts [format "clock eco: %s takes %s_SL, %.1f ps at %s" [$leaf getName] [regsub {_L$} $master ""] $slew [get_full_name $pin]]
     }
 }
+
+# Repair the hold and setup that the moved registers and buffers changed
+routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
+extract_timing
 
 source flow/common/check_clocks.tcl
 write_db $build/clock_eco.odb

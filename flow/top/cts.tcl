@@ -52,6 +52,23 @@ foreach sram $srams {
     puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Move the spine port registers onto leaves near their common arrival
+set ::clock_tree_built 1
+read_sdc constraints/qdec_top.flow.sdc
+estimate_parasitics -placement
+source flow/top/clock_report.tcl
+set port_pins {}
+foreach tile [get_cells -filter "ref_name == qdec_tile"] {
+    foreach pin [spine_clock_pins [get_full_name $tile]] {
+        dict set port_pins [get_full_name $pin] 1
+    }
+}
+set port_pins [dict keys $port_pins]
+proc port_leaf_refresh {nets} {
+    estimate_parasitics -placement
+}
+source flow/common/port_leaves.tcl
+
 # Order each chain by the clock tree, before hold repair sees the links
 source flow/common/scan_order.tcl
 

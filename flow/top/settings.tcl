@@ -66,6 +66,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 
+# Spine port registers move to leaves within 4 ps of their median arrival,
+# at most 40 um away and at most 3 onto one leaf a pass
+set port_leaf_window 4.0
+set port_leaf_reach 40.0
+set port_leaf_loads 3
+set port_leaf_passes 3
+
 # Delay buffer sizes on the tile clock pins, tried on the global routes,
 # and the flavours that the clock ECO tries on the extracted layout
 set clock_delay_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
