@@ -6,19 +6,14 @@ import json
 import os
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
 
 PLACED_UTILIZATION_LIMIT = 0.70
 OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "CON", "SN"}
 CLOCK_INPUTS = ("CLK", "A")
-
-
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
-    return settings
 
 
 def read_sizes(paths):
@@ -36,7 +31,7 @@ def read_sizes(paths):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set()}
+    design = {"components": {}, "status": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set()}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in box.groups())
@@ -46,10 +41,11 @@ def read_def(path):
 
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        match = re.search(r"-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if match:
-            name, master, x, y, orient = match.groups()
+            name, master, status, x, y, orient = match.groups()
             design["components"][name] = (master, int(x), int(y), orient)
+            design["status"][name] = status
         elif re.search(r"-\s+\S+\s+\S+", entry):
             name = entry.split()[1]
             design["components"][name] = (entry.split()[2], None, None, None)
@@ -104,12 +100,19 @@ def main():
     check = Check()
 
     print(f"check_floorplan: reading {args.settings}, {args.record} and {args.def_file}")
-    settings = read_settings(args.settings)
+    settings = spare_cells.read_settings(args.settings)
     record = json.load(open(args.record))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-    sizes = read_sizes(args.lef + [os.path.join(platform, name) for name in
-                                   ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")])
+    lefs = args.lef + [os.path.join(platform, name) for name in
+                       ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
+    sizes = read_sizes(lefs)
+    pins = spare_cells.read_pins(lefs)
     design = read_def(args.def_file)
+    try:
+        plan = spare_cells.read_plan(settings, args.settings)
+    except spare_cells.PlanError as error:
+        check.expect(False, f"spare plan: {error}")
+        plan = None
     dbu = design["dbu"]
     die_lx, die_ly, die_ux, die_uy = design["die"]
 
@@ -141,15 +144,20 @@ def main():
     basis = record["cell_area_um2"] / (core_area - record["monitor_area_um2"])
     check.expect(abs(basis - 0.54) < 0.01,
                  f"synthesized cells {record['cell_area_um2']:.1f} um2 fill {basis:.1%} of the core beside the keep-out")
+    # The limit holds with the spares, which take their sites like any cell
     placed = 0.0
-    for master, *_ in design["components"].values():
+    spare_area = 0.0
+    for name, (master, *_) in design["components"].items():
         if master not in sizes:
             check.expect(False, f"no size for cell {master}")
             continue
         placed += sizes[master][0] * sizes[master][1]
+        if spare_cells.is_spare(name):
+            spare_area += sizes[master][0] * sizes[master][1]
     check.expect(placed / core_area <= PLACED_UTILIZATION_LIMIT,
-                 f"placed cells, taps and monitor fill {placed / core_area:.1%} of the core "
-                 f"(at most {PLACED_UTILIZATION_LIMIT:.0%})")
+                 f"placed cells, taps and monitor fill {placed / core_area:.1%} of the core with the spares and "
+                 f"their tie cells ({spare_area:.1f} um2), {(placed - spare_area) / core_area:.1%} without them "
+                 f"(at most {PLACED_UTILIZATION_LIMIT:.0%} with them)")
     unplaced = [name for name, entry in design["components"].items() if entry[1] is None]
     check.expect(not unplaced, f"{len(unplaced)} cells unplaced")
 
@@ -172,7 +180,9 @@ def main():
         if x < monitor_box[2] and x + cell_width * dbu > monitor_box[0] and \
                 y < monitor_box[3] and y + cell_height * dbu > monitor_box[1]:
             intruders.append(name)
-    check.expect(not intruders, f"{len(intruders)} cells in the keep-out {intruders[:3]}")
+    spare_intruders = [name for name in intruders if spare_cells.is_spare(name)]
+    check.expect(not intruders, f"{len(intruders)} cells in the keep-out, {len(spare_intruders)} of them spare or "
+                                f"tie cells {intruders[:3]}")
     rows = [row for row in design["rows"] if row[0] < monitor_box[2] and row[2] > monitor_box[0]
             and row[1] < monitor_box[3] and row[3] > monitor_box[1]]
     check.expect(not rows, f"{len(rows)} rows in the keep-out")
@@ -201,6 +211,17 @@ def main():
     check.expect(not wrong, f"{len(wrong)} pins off their edge or layer {wrong[:3]}")
     unmatched = [key for key, sides in heights.items() if len(sides) != 2 or sides["west"] != sides["east"]]
     check.expect(not unmatched, f"{len(heights) - len(unmatched)} of {len(heights)} link pins at one height on both edges")
+
+    # Spare cells
+    print("check_floorplan: spare cells")
+    spares = {"names": set(), "flops": 0}
+    if plan:
+        components = {name: (*entry, design["status"].get(name)) for name, entry in design["components"].items()}
+        nets = {net: [term for term in terms if term[0] == "PIN" or term[0] in design["components"]]
+                for net, terms in design["nets"].items()}
+        uses = {net: "SIGNAL" for net in nets}
+        spares = spare_cells.check_level(check, "tile", components, nets, uses, pins, sizes, plan,
+                                         [("the monitor's keep-out", monitor_box)], "the monitor's keep-out", dbu)
 
     # Scan chains
     print("check_floorplan: scan chains")
@@ -280,8 +301,15 @@ def main():
         check.expect(bool(flops) and ends, f"chain {chain}: {len(flops)} flops from {port_in} to {port_out}")
         check.expect(clocks == {expected}, f"chain {chain}: one clock, {sorted(clocks, key=str)}")
         check.expect(not re.search(r"sync\.sample", last), f"chain {chain}: ends on {last}, no synchronizer first stage")
-    loose = scan_flops - chained
-    check.expect(not loose, f"{len(scan_flops) - len(loose)} of {len(scan_flops)} scan flops in a chain")
+    # Spare flops stand on no chain until a change uses them, so they are
+    # left out of the count and must be found on none
+    spare_flops = {name for name in scan_flops if name in spares["names"]}
+    loose = scan_flops - spare_flops - chained
+    check.expect(not loose, f"{len(scan_flops) - len(spare_flops) - len(loose)} of "
+                            f"{len(scan_flops) - len(spare_flops)} scan flops in a chain, the "
+                            f"{len(spare_flops)} spare flops left out")
+    chained_spares = sorted(spare_flops & chained)
+    check.expect(not chained_spares, f"{len(chained_spares)} spare flops on a scan chain {chained_spares[:3]}")
 
     print(f"check_floorplan: {'PASS' if check.failures == 0 else 'FAIL'} ({check.failures} failed)")
     return 1 if check.failures else 0
