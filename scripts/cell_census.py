@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)$")
 STANDARD = re.compile(r"^\w+_ASAP7_75t_(L|SL|R)$")
@@ -77,16 +80,22 @@ def loads_of(instances):
 def census(instances, synthesized, macros):
     drivers = drivers_of(instances)
     loads = loads_of(instances)
-    figures = {"physical": 0, "macros": 0, "placed": 0}
-    for cell, _ in instances.values():
+
+    # Spare cells and their tie cells count apart from the placed cells,
+    # whose targets leave them out
+    figures = {"physical": 0, "macros": 0, "placed": 0, "spare": 0, "spare_tie": 0}
+    for name, (cell, _) in instances.items():
         if PHYSICAL.match(cell):
             figures["physical"] += 1
+        elif STANDARD.match(cell) and spare_cells.is_spare(name):
+            figures["spare_tie" if spare_cells.kind(name)[0] == "tie" else "spare"] += 1
         elif STANDARD.match(cell):
             figures["placed"] += 1
         elif cell in macros:
             figures["macros"] += 1
         else:
             raise NetlistError(f"unknown cell {cell}")
+    figures["placed_with_spares"] = figures["placed"] + figures["spare"] + figures["spare_tie"]
 
     def standard(name):
         cell = instances[name][0]
@@ -121,12 +130,13 @@ def census(instances, synthesized, macros):
             scan.add(name)
             frontier.append(instances[name][1].get("Y", ""))
 
-    # Trace every scan input back through buffers to the flop or port behind it
+    # Trace every scan input back through buffers to the flop or port
+    # behind it. Spare flops take their scan input from a tie cell.
     scan_link = set()
     scan_in = set()
     links = 0
     for name, (cell, pins) in instances.items():
-        if not SCAN_FLOP.match(cell) or "SI" not in pins:
+        if not SCAN_FLOP.match(cell) or "SI" not in pins or spare_cells.is_spare(name):
             continue
         net = pins["SI"]
         path = []
