@@ -63,13 +63,15 @@ CHECK_TARGET_ARGS = --tile-def $(CHECK_TILE)/final.def --top-def $(CHECK_TOP)/fi
   --tile-synth $(CHECK_TILE)/synth/qdec_tile.v --tile-lef $(CHECK_TILE)/qdec_tile.lef \
   --tile-netlist $(CHECK_TILE)/final.v --top-netlist $(CHECK_TOP)/final.v --top-synth $(CHECK_TOP)/synth/qdec_top.v \
   --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  --lef views/tile_monitor.lef --record $(CHECK_TILE)/floorplan.json \
+  --lef views/tile_monitor.lef $(addprefix --lef ,$(SRAM_LEFS)) --record $(CHECK_TILE)/floorplan.json \
+  --tile-settings flow/tile/settings.tcl --top-settings flow/top/settings.tcl \
   --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) --pending $(CHECK_PENDING)
 CHECK_PENDING ?= signoff/pending
 
-check-targets: $(FLAT)/func_slow/session.log $(FLAT)/func_fast/session.log
+# Every session, since the hold margin holds in both modes and corners
+check-targets: $(addprefix $(FLAT)/,$(addsuffix /session.log,$(FLAT_SESSIONS)))
 	$(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) \
-	  --flat $(FLAT)/func_slow/summary.txt --flat $(FLAT)/func_fast/summary.txt --out $(CHECKS)/targets.txt
+	  $(addprefix --flat $(FLAT)/,$(addsuffix /summary.txt,$(FLAT_SESSIONS))) --out $(CHECKS)/targets.txt
 
 # Each check on a bad input, where it must fail
 SELFTEST := $(CHECKS)/selftest

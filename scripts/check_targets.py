@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_census  # noqa: E402
 import ir_map  # noqa: E402
+import spare_cells  # noqa: E402
 
 SLVT_SHARE_LIMIT = 0.35
 UTILIZATION_TARGET = 0.54
@@ -17,7 +18,10 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT_TARGET = 1.2
 ASPECT_TOLERANCE = 0.02
 CHANNEL_LIMIT_UM = 10.0
-PORT_SKEW_LIMIT_PS = 20.0
+PORT_SKEW_LIMIT_PS = 15.0
+FLAT_HOLD_MARGIN_PS = 3.0
+FLAT_SETUP_MARGIN_PS = 20.0
+FLAT_SESSIONS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 PLANNED_CELLS = 214000
 TILE_PLACED_LIMIT = 37500
 TILE_SCAN_LINK_HOLD_LIMIT = 600
@@ -82,7 +86,7 @@ def read_sizes(paths):
 
 def read_def(path, report):
     """Placed components and rows of a DEF; every component line must parse"""
-    design = {"components": [], "rows": [], "dbu": None, "unparsed": []}
+    design = {"components": [], "status": {}, "rows": [], "dbu": None, "unparsed": []}
     section = False
     for line in Path(path).read_text().splitlines():
         text = line.strip()
@@ -104,8 +108,9 @@ def read_def(path, report):
         if section:
             match = COMPONENT.match(text)
             if match:
-                name, master, _, x, y, orient = match.groups()
+                name, master, status, x, y, orient = match.groups()
                 design["components"].append((name, master, int(x), int(y), orient))
+                design["status"][name] = status
             else:
                 design["unparsed"].append(text)
     report.expect(design["dbu"] is not None and design["components"] and not design["unparsed"],
@@ -116,15 +121,18 @@ def read_def(path, report):
 
 
 def classify(design, report, path):
-    counts = {"logic": 0, "slvt": 0, "physical": 0, "macros": {}}
+    counts = {"logic": 0, "slvt": 0, "physical": 0, "macros": {}, "spare_logic": 0, "spare_slvt": 0}
     unknown = set()
-    for _, master, *_ in design["components"]:
+    for name, master, *_ in design["components"]:
         if PHYSICAL.match(master):
             counts["physical"] += 1
         elif STANDARD.match(master):
             counts["logic"] += 1
             if master.endswith("_SL"):
                 counts["slvt"] += 1
+            if spare_cells.is_spare(name):
+                counts["spare_logic"] += 1
+                counts["spare_slvt"] += master.endswith("_SL")
         elif MACROS.match(master):
             counts["macros"][master] = counts["macros"].get(master, 0) + 1
         else:
@@ -159,6 +167,8 @@ def main():
     parser.add_argument("--top-synth", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--record", required=True)
+    parser.add_argument("--tile-settings", required=True)
+    parser.add_argument("--top-settings", required=True)
     parser.add_argument("--flat", action="append", default=[])
     parser.add_argument("--tile-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
@@ -174,7 +184,7 @@ def main():
     report = Report(pending)
 
     inputs = [args.tile_def, args.top_def, args.tile_synth, args.tile_lef, args.record, args.tile_netlist,
-              args.top_netlist, args.top_synth] + args.lef + args.flat
+              args.top_netlist, args.top_synth, args.tile_settings, args.top_settings] + args.lef + args.flat
     for run in (args.tile_signoff, args.top_signoff):
         inputs += [f"{run}/report.json"] + [f"{run}/ir/{rail}.voltage.csv" for rail in ir_map.RAILS]
     inputs.append(f"{args.top_signoff}/power/instances.tsv")
@@ -191,21 +201,56 @@ def main():
     tiles = [component for component in top["components"] if component[1] == "qdec_tile"]
     report.expect(len(tiles) == TILES, f"{len(tiles)} tile instances at the top")
 
-    # SLVT share of the logic cells, fill, decap and taps aside
+    # SLVT share of the logic cells, fill, decap and taps aside, held both
+    # with and without the spares and their tie cells
     print("check_targets: SLVT share")
-    for level, counts in (("tile", tile_counts), ("top's own cells", top_counts)):
-        share = counts["slvt"] / counts["logic"] if counts["logic"] else 1.0
-        report.expect(share <= SLVT_SHARE_LIMIT,
-                      f"SLVT share of the {level} {share:.1%} ({counts['slvt']} of {counts['logic']}, "
-                      f"at most {SLVT_SHARE_LIMIT:.0%})")
-    slvt = len(tiles) * tile_counts["slvt"] + top_counts["slvt"]
-    logic = len(tiles) * tile_counts["logic"] + top_counts["logic"]
-    report.expect(slvt <= SLVT_SHARE_LIMIT * logic,
-                  f"SLVT share of both levels {slvt / logic:.1%} ({slvt} of {logic}, at most {SLVT_SHARE_LIMIT:.0%})")
+    both = {"slvt": 0, "logic": 0, "spare_slvt": 0, "spare_logic": 0}
+    for counts, copies in ((tile_counts, len(tiles)), (top_counts, 1)):
+        for key in both:
+            both[key] += copies * counts[key]
+    for level, counts in (("the tile", tile_counts), ("the top's own cells", top_counts), ("both levels", both)):
+        slvt, logic = counts["slvt"] - counts["spare_slvt"], counts["logic"] - counts["spare_logic"]
+        share = slvt / logic if logic else 1.0
+        share_with = counts["slvt"] / counts["logic"] if counts["logic"] else 1.0
+        report.expect(max(share, share_with) <= SLVT_SHARE_LIMIT,
+                      f"SLVT share of {level} {share:.1%} ({slvt} of {logic}) without the spares and their tie "
+                      f"cells, {share_with:.1%} ({counts['slvt']} of {counts['logic']}) with them "
+                      f"(at most {SLVT_SHARE_LIMIT:.0%})")
 
     # Total placed cells against the plan, which states no tolerance
-    report.note(f"placed cells {logic} ({len(tiles)} x {tile_counts['logic']} in tiles, {top_counts['logic']} at the "
-                f"top), {logic / PLANNED_CELLS:.2f} times the planned {PLANNED_CELLS}; the documents give no tolerance")
+    logic = both["logic"] - both["spare_logic"]
+    report.note(f"placed cells {logic} without the spares and their tie cells ({len(tiles)} x "
+                f"{tile_counts['logic'] - tile_counts['spare_logic']} in tiles, "
+                f"{top_counts['logic'] - top_counts['spare_logic']} at the top), {both['logic']} with them, "
+                f"{logic / PLANNED_CELLS:.2f} times the planned {PLANNED_CELLS}; the documents give no tolerance")
+
+    # Spare cells of both levels against their plans
+    print("check_targets: spare cells")
+    pins = spare_cells.read_pins(args.lef + [args.tile_lef])
+    spares = {}
+    for level, design, path, settings in (("tile", tile, args.tile_def, args.tile_settings),
+                                          ("top", top, args.top_def, args.top_settings)):
+        try:
+            plan = spare_cells.read_plan(spare_cells.read_settings(settings), settings)
+        except spare_cells.PlanError as error:
+            report.expect(False, f"{level} spare plan: {error}")
+            continue
+        blocks = []
+        unsized = sorted({master for _, master, *_ in design["components"] if MACROS.match(master)} - set(sizes))
+        report.expect(not unsized, f"{level}: sizes of the macros known, {unsized} not")
+        for name, master, x, y, orient in design["components"]:
+            if MACROS.match(master):
+                width, height = sizes.get(master, (0.0, 0.0))
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                label = "the monitor's keep-out" if master == "tile_monitor" else name
+                blocks.append((label, (x, y, x + width * design["dbu"], y + height * design["dbu"])))
+        components = {name: (master, x, y, orient, design["status"][name])
+                      for name, master, x, y, orient in design["components"]}
+        nets, uses = spare_cells.read_def_nets(path)
+        where = "the monitor's keep-out" if level == "tile" else "the tiles and SRAMs"
+        spares[level] = spare_cells.check_level(report, level, components, nets, uses, pins, sizes, plan, blocks,
+                                                where, design["dbu"])
 
     # Cells added in layout, and the tile's power, against the targets of release 1.1
     print("check_targets: cells added in layout")
@@ -232,10 +277,12 @@ def main():
     cell_area = sum(count * sizes[master][0] * sizes[master][1] for master, count in synthesized.items()
                     if master in sizes and master != "tile_monitor")
     utilization = cell_area / (width * height - monitor_area)
+    spare_area = spares.get("tile", {}).get("area", 0.0)
     report.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                   f"tile utilization {utilization:.1%} ({cell_area:.1f} um2 synthesized over the core beside the "
-                  f"{monitor_area:.0f} um2 keep-out, target {UTILIZATION_TARGET:.0%} within "
-                  f"{UTILIZATION_TOLERANCE:.0%})")
+                  f"{monitor_area:.0f} um2 keep-out) without the spares and their tie cells, "
+                  f"{(cell_area + spare_area) / (width * height - monitor_area):.1%} with their {spare_area:.1f} um2 "
+                  f"(target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE:.0%} without)")
     record = json.loads(Path(args.record).read_text())
     report.note(f"the floorplan stage recorded {record['cell_area_um2']:.1f} um2 of synthesized cells")
 
@@ -274,31 +321,52 @@ def main():
                           f"channel spine to upper row {upper_bottom - spine_top / dbu:.3f} um "
                           f"(at most {CHANNEL_LIMIT_UM:g})")
 
-    # Clock skew and insertion from the flat timing runs
-    print("check_targets: clocks")
+    # Slack margins, clock skew and insertion from the flat timing runs
+    print("check_targets: flat timing margins and clocks")
+    sessions = set()
     for path in args.flat:
         figures = read_figures(path)
-        corner = figures.get("corner", "?")
+        mode, corner = figures.get("mode", "?"), figures.get("corner", "?")
+        sessions.add((mode, corner))
         report.expect(figures.get("finished") == "1", f"{path}: flat timing figures complete")
+        try:
+            hold = float(figures["hold_wns"])
+            setup = float(figures["setup_wns"])
+        except (KeyError, ValueError):
+            report.expect(False, f"{path}: setup and hold WNS readable")
+            continue
+        report.expect_listed(hold >= FLAT_HOLD_MARGIN_PS, "flat_hold_margin",
+                             f"{mode} {corner}: flat hold WNS {hold:+.1f} ps (at least {FLAT_HOLD_MARGIN_PS:+g})")
+        if corner == "slow":
+            report.expect_listed(setup >= FLAT_SETUP_MARGIN_PS, "flat_setup_margin",
+                                 f"{mode} {corner}: flat setup WNS {setup:+.1f} ps (at least "
+                                 f"{FLAT_SETUP_MARGIN_PS:+g})")
+        else:
+            report.note(f"{mode} {corner}: flat setup WNS {setup:+.1f} ps, the margin is set at the slow corner")
         skews = {name[len("port_skew_"):]: float(value) for name, value in figures.items()
                  if name.startswith("port_skew_")}
-        report.expect(len(skews) == TILES, f"{corner}: port register skew of {len(skews)} tiles")
+        report.expect(len(skews) == TILES, f"{mode} {corner}: port register skew of {len(skews)} tiles")
         for name, skew in sorted(skews.items()):
-            text = f"{corner}: {name} port registers and spine registers differ by {skew:.1f} ps"
+            text = f"{mode} {corner}: {name} port registers and spine registers differ by {skew:.1f} ps"
             if corner == "slow":
-                report.expect(skew < PORT_SKEW_LIMIT_PS, f"{text} (under {PORT_SKEW_LIMIT_PS:g})")
+                report.expect_listed(skew <= PORT_SKEW_LIMIT_PS, "port_register_skew",
+                                     f"{text} (at most {PORT_SKEW_LIMIT_PS:g})")
             else:
                 report.note(f"{text}, the limit is set at the slow corner")
         for name, value in sorted(figures.items()):
             if name.startswith("port_offset_"):
-                report.note(f"{corner}: {name[len('port_offset_'):]} mean clock arrival at the port registers "
-                            f"less that at the spine registers {value} ps")
+                report.note(f"{mode} {corner}: {name[len('port_offset_'):]} mean clock arrival at the port "
+                            f"registers less that at the spine registers {value} ps")
             if name.startswith("tile_insertion_") or name == "top_insertion":
                 low, mean, high = value.split()
-                report.note(f"{corner}: {name.replace('_insertion', '')} insertion delay {low} to {high} ps, "
+                report.note(f"{mode} {corner}: {name.replace('_insertion', '')} insertion delay {low} to {high} ps, "
                             f"mean {mean}; the documents set no target")
             if name.startswith("tile_skew_") or name == "top_skew":
-                report.note(f"{corner}: {name.replace('_skew', '')} register skew {value} ps; the documents set no target")
+                report.note(f"{mode} {corner}: {name.replace('_skew', '')} register skew {value} ps; the documents "
+                            f"set no target")
+    missing = [f"{mode} {corner}" for mode, corner in FLAT_SESSIONS if (mode, corner) not in sessions]
+    report.expect(not missing, f"flat timing of {len(FLAT_SESSIONS) - len(missing)} of {len(FLAT_SESSIONS)} "
+                               f"sessions read, {missing} missing")
 
     # Static drop of both levels together at 1.25 times power
     print("check_targets: combined static drop")
@@ -320,20 +388,28 @@ def check_census(report, args):
             report.expect(False, f"{level} netlist census: {error}")
             return
         counts = figures[level]
-        report.note(f"{level}: {counts['placed']} placed = {counts['synthesized']} synthesized + {counts['scan']} scan + "
-                    f"{counts['hold']} hold ({counts['hold_scan_link']} on scan links, {counts['hold_scan_input']} "
-                    f"after scan inputs, {counts['hold_data']} on data) + {counts['port']} port + "
-                    f"{counts['clock_tree']} clock tree + {counts['repair']} repair")
+        report.note(f"{level}: {counts['placed']} placed without the spares = {counts['synthesized']} synthesized + "
+                    f"{counts['scan']} scan + {counts['hold']} hold ({counts['hold_scan_link']} on scan links, "
+                    f"{counts['hold_scan_input']} after scan inputs, {counts['hold_data']} on data) + "
+                    f"{counts['port']} port + {counts['clock_tree']} clock tree + {counts['repair']} repair; "
+                    f"{counts['placed_with_spares']} with {counts['spare']} spares and {counts['spare_tie']} tie cells")
+
+    # The spares and their tie cells are counted apart, so that the targets
+    # set before them still hold the same cells
     tile, top = figures["tile"], figures["top"]
+    spared = {level: figures[level]["spare"] + figures[level]["spare_tie"] for level in figures}
     report.expect_listed(tile["placed"] <= TILE_PLACED_LIMIT, "tile_placed_cells",
-                         f"tile placed cells {tile['placed']} (at most {TILE_PLACED_LIMIT})")
+                         f"tile placed cells {tile['placed']} without the spares and their tie cells, "
+                         f"{tile['placed_with_spares']} with them (at most {TILE_PLACED_LIMIT} without)")
     report.expect_listed(tile["hold_scan_link"] <= TILE_SCAN_LINK_HOLD_LIMIT, "tile_scan_link_hold",
                          f"tile hold buffers on scan links {tile['hold_scan_link']} (at most "
                          f"{TILE_SCAN_LINK_HOLD_LIMIT})")
     report.expect_listed(tile["repair"] <= TILE_REPAIR_LIMIT, "tile_repair_cells",
-                         f"tile repair cells {tile['repair']} (at most {TILE_REPAIR_LIMIT})")
+                         f"tile repair cells {tile['repair']} without the spares and their tie cells, "
+                         f"{tile['repair'] + spared['tile']} with them (at most {TILE_REPAIR_LIMIT} without)")
     report.expect_listed(top["placed"] <= TOP_PLACED_LIMIT, "top_placed_cells",
-                         f"top's own placed cells {top['placed']} (at most {TOP_PLACED_LIMIT})")
+                         f"top's own placed cells {top['placed']} without the spares and their tie cells, "
+                         f"{top['placed_with_spares']} with them (at most {TOP_PLACED_LIMIT} without)")
     try:
         power = json.loads(Path(f"{args.tile_signoff}/report.json").read_text())["figures"]
         tile_mw = float(power["power_mw"])
