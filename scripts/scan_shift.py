@@ -11,6 +11,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL|R)$")
@@ -359,9 +362,12 @@ def chain_report(modules, top_name, chains):
         if len(clocks) != 1 or None in clocks:
             result["problem"] = "clocks " + ", ".join(result["clocks"])
 
-    total = count_flops(modules, top_name)
+    # Spare flops stand on no chain until a change uses them, so those on
+    # none are left out of the flops that every chain together must hold
+    idle = set(spare_flops(modules, top_name)) - set(everything)
+    total = count_flops(modules, top_name) - len(idle)
     overlapping = sorted(flop for flop, owners in everything.items() if len(owners) > 1)
-    return results, total, len(everything), overlapping
+    return results, total, len(everything), overlapping, len(idle)
 
 
 def source_port(tracer, module, net):
@@ -395,11 +401,20 @@ def enable_report(modules, top_name):
     tracer = Tracer(modules)
     top = modules[top_name]
     counts = {"scan flops": 0, "clock gates": 0, "blocks": 0}
+    spares = 0
     problems = []
     for instance in top.instances:
         cell = base_cell(instance.cell)
         checks = []
-        if cell.startswith("SDF"):
+        if cell.startswith("SDF") and spare_cells.is_spare(instance.name):
+            # An unused spare's scan enable is tied low, and a used one takes scan_en
+            spares += 1
+            bits = instance.pins.get("SE")
+            reached, inverted = source_port(tracer, top, bits[0]) if bits else ("nothing", 0)
+            tied = re.fullmatch(r"TIELO\w* spare_g\d+_tie_\d+", reached)
+            if not (tied or reached == "scan_en") or inverted:
+                problems.append(f"spare {instance.name} pin SE comes from {'inverted ' if inverted else ''}{reached}")
+        elif cell.startswith("SDF"):
             counts["scan flops"] += 1
             checks.append(("SE", "scan_en"))
         elif cell.startswith("ICG"):
@@ -413,7 +428,7 @@ def enable_report(modules, top_name):
             reached, inverted = source_port(tracer, top, bits[0]) if bits else ("nothing", 0)
             if reached != port or inverted:
                 problems.append(f"{instance.name} pin {pin} comes from {'inverted ' if inverted else ''}{reached}")
-    return counts, problems
+    return counts, problems, spares
 
 
 def flop_clock(tracer, modules, top, path):
@@ -430,6 +445,16 @@ def flop_clock(tracer, modules, top, path):
     # Name the tile's clock port as the top's clock that reaches it
     parent_instance = top.by_name[prefix[0]]
     return tracer.clock_of(top, parent_instance.pins[clock][0])
+
+
+def spare_flops(modules, name, prefix=""):
+    found = []
+    for instance in modules[name].instances:
+        if is_scan_flop(instance.cell) and spare_cells.is_spare(instance.name):
+            found.append(prefix + instance.name)
+        elif instance.cell in modules:
+            found += spare_flops(modules, instance.cell, f"{prefix}{instance.name}/")
+    return found
 
 
 def count_flops(modules, name):
@@ -695,14 +720,14 @@ def main():
                 raise NetlistError(f"missing model {path}")
         if args.chains is None:
             args.chains = len(port_bits(modules[args.top], "scan_out"))
-        expected, total, on_chains, overlapping = chain_report(modules, args.top, args.chains)
+        expected, total, on_chains, overlapping, idle = chain_report(modules, args.top, args.chains)
         netlist = args.netlist
         if args.self_test:
             netlist = corrupt(args.netlist, out, modules, args.top, args.break_chain)
             broken = read_netlist(netlist)
             if args.tile_netlist:
                 broken.update(read_netlist(args.tile_netlist))
-            results, total, on_chains, overlapping = chain_report(broken, args.top, args.chains)
+            results, total, on_chains, overlapping, idle = chain_report(broken, args.top, args.chains)
             modules = broken
         else:
             results = expected
@@ -710,9 +735,10 @@ def main():
         log(f"scan-shift: FAIL, {error}")
         return 1
 
-    counts, enable_problems = enable_report(modules, args.top)
+    counts, enable_problems, spares = enable_report(modules, args.top)
     log("scan-shift: scan_en reaches " + ", ".join(f"{count} {name}" for name, count in counts.items())
-        + f" of {args.top}, with {len(enable_problems)} exceptions")
+        + f" of {args.top}, with {len(enable_problems)} exceptions; its {spares} spare flops (spare_g*) need "
+        f"only a scan enable tied low or from scan_en")
     for problem in enable_problems[:10]:
         log(f"scan-shift:   {problem}")
 
@@ -720,7 +746,8 @@ def main():
         result["expected_length"] = reference["length"] if not reference["problem"] else result["length"]
         result["expected_parity"] = reference["parity"]
     longest = max(result["expected_length"] for result in results)
-    log(f"scan-shift: {args.top} has {total} scan flops, {on_chains} of them on the {args.chains} chains")
+    log(f"scan-shift: {args.top} has {total} scan flops, {on_chains} of them on the {args.chains} chains, "
+        f"and {idle} spare flops (spare_g*) on no chain, which are left out")
 
     samples, rows = run_simulation(args, out, modules, args.top, [netlist] + extra + args.model,
                                    args.chains, longest + args.margin)
