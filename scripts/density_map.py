@@ -8,6 +8,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 import matplotlib
 
 matplotlib.use("Agg")
@@ -226,8 +229,8 @@ def main():
     # Spread every logic cell over the bins it covers
     cell_area = grid.zeros()
     macros = []
-    skipped = placed = 0
-    total = 0.0
+    skipped = placed = spares = 0
+    total = spare_area = 0.0
     for name, master, status, x, y, orient in components:
         if master not in masters:
             raise InputError(f"component {name}: master {master} is in no LEF file")
@@ -245,10 +248,13 @@ def main():
             grid.add(cell_area, x, y, x + width, y + height)
             total += width * height
             placed += 1
+            if spare_cells.is_spare(name):
+                spares += 1
+                spare_area += width * height
     if placed == 0:
         raise InputError(f"{args.def_file}: no placed logic cell")
-    print(f"density_map: {placed} logic cells ({total:.0f} um2), {skipped} fill, decap and tap cells left out, "
-          f"{len(macros)} macros")
+    print(f"density_map: {placed} logic cells ({total:.0f} um2), {spares} of them spare and tie cells "
+          f"({spare_area:.0f} um2), {skipped} fill, decap and tap cells left out, {len(macros)} macros")
 
     # Density over the row area of each bin. A bin that is only partly
     # covered by rows is left out of the peak, because a single cell there
