@@ -422,7 +422,7 @@ ci: packages
 
 # The layout part of CI, which runs beside the simulations
 ci-layout:
-	$(MAKE) -k global equiv place early-tile early-top check-floorplan
+	$(MAKE) -k global equiv place early-tile early-top check-floorplan check-floorplan-selftest
 
 # Install the Debian packages that the build uses
 packages:

@@ -14,7 +14,7 @@ FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_SRAMS := fakeram_256x64 fakeram7_128x64 fakeram_256x128
 FLAT_LIMITS := signoff/qdec_top.limits.toml signoff/qdec_tile.limits.toml
 
-.PHONY: flat-timing check-targets checks-layout checks-layout-selftest
+.PHONY: flat-timing check-targets checks-layout checks-layout-selftest check-floorplan-selftest check-targets-selftest
 checks-layout: flat-timing check-targets
 
 # Libraries of one corner: the kit's cells of both flavours, the SRAMs'
@@ -75,7 +75,7 @@ check-targets: $(addprefix $(FLAT)/,$(addsuffix /session.log,$(FLAT_SESSIONS)))
 
 # Each check on a bad input, where it must fail
 SELFTEST := $(CHECKS)/selftest
-checks-layout-selftest: $(FLAT)/inputs/limits.tcl ir-maps-selftest
+checks-layout-selftest: $(FLAT)/inputs/limits.tcl ir-maps-selftest check-floorplan-selftest check-targets-selftest
 	@echo "selftest: flat timing with a core clock of 200 ps"
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)/flat
@@ -132,4 +132,96 @@ checks-layout-selftest: $(FLAT)/inputs/limits.tcl ir-maps-selftest
 	  echo "selftest: FAIL, the target check passed a stale pending row"; exit 1; fi
 	grep -q 'FAIL  tile power .* still listed as tile_power' $(SELFTEST)/stale_pending.txt
 	@echo "selftest: the target check failed on the stale pending row, as it must"
+	@echo "selftest: PASS"
+
+# Run a check that must fail on a changed copy of its input, and find the
+# expected failure in its output: $(call must_fail,ORIGINAL,COPY,COMMAND,LOG,PATTERN,WHAT)
+define must_fail
+if cmp -s $(1) $(2); then echo "selftest: FAIL, the copy $(2) is unchanged"; exit 1; fi
+if $(3) > $(4) 2>&1; then echo "selftest: FAIL, the check passed $(6)"; exit 1; fi
+grep -q -- '$(5)' $(4) || { echo "selftest: FAIL, no line '$(5)' in $(4)"; exit 1; }
+@echo "selftest: the check failed on $(6), as it must"
+endef
+
+# Spare cell rules of the floorplan check on bad copies of the placed tile
+FLOORPLAN_SELFTEST := $(CHECKS)/floorplan_selftest
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1) --settings flow/tile/settings.tcl \
+  --record $(CHECK_TILE)/floorplan.json --lef views/tile_monitor.lef
+PLACED_TILE := $(CHECK_TILE)/place.def
+check-floorplan-selftest: $(CHECK_TILE)/place.odb
+	rm -rf $(FLOORPLAN_SELFTEST)
+	mkdir -p $(FLOORPLAN_SELFTEST)
+	@echo "selftest: floorplan with a spare moved into the monitor's keep-out"
+	awk 'FNR == NR { if ($$1 == "-" && $$3 == "tile_monitor") { x = $$7; y = $$8 } next } \
+	  $$1 == "-" && $$2 == "spare_g04_INVx2_0" { $$7 = x + 2000; $$8 = y + 2000 } { print }' \
+	  $(PLACED_TILE) $(PLACED_TILE) > $(FLOORPLAN_SELFTEST)/keepout.def
+	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/keepout.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/keepout.def),$(FLOORPLAN_SELFTEST)/keepout.log,FAIL  tile: no spare or tie cell in .*spare_g04_INVx2_0 in the monitor,a spare in the keep-out)
+	grep -q 'FAIL  1 cells in the keep-out, 1 of them spare' $(FLOORPLAN_SELFTEST)/keepout.log
+	@echo "selftest: floorplan with one spare dropped"
+	grep -v '^ *- spare_g07_INVx2_1 ' $(PLACED_TILE) | sed 's/ ( spare_g07_INVx2_1 A )//' > $(FLOORPLAN_SELFTEST)/dropped.def
+	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/dropped.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/dropped.def),$(FLOORPLAN_SELFTEST)/dropped.log,FAIL  tile: .* groups .* 1 do not (spare_g07),a dropped spare)
+	grep -q 'FAIL  tile: spare cells by type' $(FLOORPLAN_SELFTEST)/dropped.log
+	@echo "selftest: floorplan with a spare output on the net of scan_in[0]"
+	sed 's/^\( *- scan_in\[0\] ( PIN scan_in\[0\] )\)/\1 ( spare_g07_INVx2_1 Y )/' $(PLACED_TILE) \
+	  > $(FLOORPLAN_SELFTEST)/output.def
+	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/output.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/output.def),$(FLOORPLAN_SELFTEST)/output.log,FAIL  tile: no spare output connected.*spare_g07_INVx2_1/Y on scan_in\[0\],a spare output on a scan chain)
+	@echo "selftest: floorplan with a spare input on the net of scan_in[0]"
+	sed -e 's/ ( spare_g07_NAND2x1_0 A )//' \
+	  -e 's/^\( *- scan_in\[0\] ( PIN scan_in\[0\] )\)/\1 ( spare_g07_NAND2x1_0 A )/' $(PLACED_TILE) \
+	  > $(FLOORPLAN_SELFTEST)/input.def
+	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/input.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/input.def),$(FLOORPLAN_SELFTEST)/input.log,FAIL  tile: no spare input on a net but .*spare_g07_NAND2x1_0/A on scan_in\[0\],a spare input on a scan chain)
+	@echo "selftest: floorplan with a spare flop clocked by core_clk"
+	sed -e 's/ ( spare_g07_SDFHx1_0 CLK )//' \
+	  -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( spare_g07_SDFHx1_0 CLK )/' $(PLACED_TILE) \
+	  > $(FLOORPLAN_SELFTEST)/clock.def
+	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/clock.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/clock.def),$(FLOORPLAN_SELFTEST)/clock.log,FAIL  tile: no spare or tie pin on the .* nets from core_clk.*spare_g07_SDFHx1_0/CLK on core_clk,a spare flop on a clock net)
+	grep -q 'FAIL  tile: .* spare flop clocks on .* 1 not (spare_g07_SDFHx1_0)' $(FLOORPLAN_SELFTEST)/clock.log
+	@echo "selftest: floorplan with a spare placed but not fixed"
+	sed '/^ *- spare_g07_NAND2x1_0 /s/+ FIXED/+ PLACED/' $(PLACED_TILE) > $(FLOORPLAN_SELFTEST)/unfixed.def
+	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/unfixed.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/unfixed.def),$(FLOORPLAN_SELFTEST)/unfixed.log,FAIL  tile: .* spare and tie cells fixed.* 1 not (spare_g07_NAND2x1_0),a spare that is not fixed)
+	@echo "selftest: PASS"
+
+# Spare cells, flat margins and port skew of the target check on bad
+# copies of the final layouts and the flat timing figures
+TARGETS_SELFTEST := $(CHECKS)/targets_selftest
+targets_check = $(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) \
+  $(addprefix --flat $(FLAT)/,$(addsuffix /summary.txt,$(FLAT_SESSIONS))) $(1)
+targets_flat = $(addprefix --flat $(TARGETS_SELFTEST)/,$(addsuffix .txt,$(FLAT_SESSIONS)))
+check-targets-selftest:
+	rm -rf $(TARGETS_SELFTEST)
+	mkdir -p $(TARGETS_SELFTEST)
+	@echo "selftest: targets with one tile spare dropped"
+	grep -v '^ *- spare_g07_INVx2_1 ' $(CHECK_TILE)/final.def | sed 's/ ( spare_g07_INVx2_1 A )//' \
+	  > $(TARGETS_SELFTEST)/dropped.def
+	$(call must_fail,$(CHECK_TILE)/final.def,$(TARGETS_SELFTEST)/dropped.def,$(call targets_check,--tile-def $(TARGETS_SELFTEST)/dropped.def --out $(TARGETS_SELFTEST)/dropped.txt),$(TARGETS_SELFTEST)/dropped.log,FAIL  tile: .* groups .* 1 do not (spare_g07),a dropped tile spare)
+	grep -q 'FAIL  tile: spare cells by type' $(TARGETS_SELFTEST)/dropped.log
+	@echo "selftest: targets with a top spare moved into u_tile1"
+	awk 'FNR == NR { if ($$1 == "-" && $$2 == "u_tile1" && $$3 == "qdec_tile") { x = $$7; y = $$8 } next } \
+	  $$1 == "-" && $$2 == "spare_g05_INVx2_0" { $$7 = x + 20000; $$8 = y + 20000 } { print }' \
+	  $(CHECK_TOP)/final.def $(CHECK_TOP)/final.def > $(TARGETS_SELFTEST)/in_tile.def
+	$(call must_fail,$(CHECK_TOP)/final.def,$(TARGETS_SELFTEST)/in_tile.def,$(call targets_check,--top-def $(TARGETS_SELFTEST)/in_tile.def --out $(TARGETS_SELFTEST)/in_tile.txt),$(TARGETS_SELFTEST)/in_tile.log,FAIL  top: no spare or tie cell in .*(spare_g05_INVx2_0 in u_tile1),a top spare in a tile)
+	@echo "selftest: targets with a top spare flop clocked by core_clk"
+	sed -e 's/ ( spare_g05_SDFHx1_0 CLK )//' \
+	  -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( spare_g05_SDFHx1_0 CLK )/' $(CHECK_TOP)/final.def \
+	  > $(TARGETS_SELFTEST)/clock.def
+	$(call must_fail,$(CHECK_TOP)/final.def,$(TARGETS_SELFTEST)/clock.def,$(call targets_check,--top-def $(TARGETS_SELFTEST)/clock.def --out $(TARGETS_SELFTEST)/clock.txt),$(TARGETS_SELFTEST)/clock.log,FAIL  top: no spare or tie pin on the .* nets from core_clk.*spare_g05_SDFHx1_0/CLK on core_clk,a top spare flop on a clock net)
+	@echo "selftest: targets with a top spare output on the net of scan_in[40]"
+	sed 's/^\( *- scan_in\[40\] ( PIN scan_in\[40\] )\)/\1 ( spare_g05_INVx2_0 Y )/' $(CHECK_TOP)/final.def \
+	  > $(TARGETS_SELFTEST)/output.def
+	$(call must_fail,$(CHECK_TOP)/final.def,$(TARGETS_SELFTEST)/output.def,$(call targets_check,--top-def $(TARGETS_SELFTEST)/output.def --out $(TARGETS_SELFTEST)/output.txt),$(TARGETS_SELFTEST)/output.log,FAIL  top: no spare output connected.*spare_g05_INVx2_0/Y on scan_in\[40\],a top spare output on a scan chain)
+	@echo "selftest: targets with flat hold of +2.5 ps at FF, setup of +15 ps at SS and 15.5 ps of port skew at u_tile3"
+	for session in $(FLAT_SESSIONS); do cp $(FLAT)/$$session/summary.txt $(TARGETS_SELFTEST)/$$session.txt; done
+	sed -i 's/^hold_wns .*/hold_wns 2.5/' $(TARGETS_SELFTEST)/func_fast.txt
+	sed -i -e 's/^setup_wns .*/setup_wns 15.0/' -e 's/^port_skew_\(u_tile[0-9]\) .*/port_skew_\1 10.0/' \
+	  -e 's/^port_skew_u_tile3 .*/port_skew_u_tile3 15.5/' $(TARGETS_SELFTEST)/func_slow.txt
+	$(call must_fail,$(FLAT)/func_fast/summary.txt,$(TARGETS_SELFTEST)/func_fast.txt,$(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) $(targets_flat) --out $(TARGETS_SELFTEST)/margins.txt,$(TARGETS_SELFTEST)/margins.log,FAIL  func fast: flat hold WNS +2.5 ps,a flat hold of +2.5 ps)
+	grep -q 'FAIL  func slow: flat setup WNS +15.0 ps' $(TARGETS_SELFTEST)/margins.log
+	grep -q 'FAIL  func slow: u_tile3 port registers and spine registers differ by 15.5 ps' $(TARGETS_SELFTEST)/margins.log
+	! grep -q 'FAIL  func slow: u_tile[0-24-7] port registers' $(TARGETS_SELFTEST)/margins.log
+	@echo "selftest: targets with the shift sessions missing"
+	if $(PYTHON) scripts/check_targets.py $(CHECK_TARGET_ARGS) --flat $(FLAT)/func_slow/summary.txt \
+	    --flat $(FLAT)/func_fast/summary.txt --out $(TARGETS_SELFTEST)/sessions.txt > $(TARGETS_SELFTEST)/sessions.log 2>&1; then \
+	  echo "selftest: FAIL, the target check passed without the shift sessions"; exit 1; fi
+	grep -q 'FAIL  flat timing of 2 of 4 sessions read' $(TARGETS_SELFTEST)/sessions.log
+	@echo "selftest: the check failed on the missing sessions, as it must"
 	@echo "selftest: PASS"

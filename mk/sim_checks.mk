@@ -78,6 +78,19 @@ checks-selftest: $(TILE)/final.v $(SCAN_SHIFT_INPUTS) $(X_RESET_INPUTS) $(SIM_CH
 	$(PYTHON) scripts/scan_shift.py --self-test --netlist $(TILE)/final.v --top qdec_tile \
 	  --out $(SIM_CHECKS)/selftest/scan_shift --sim-run '$(SIM_RUN)' $(SCAN_SHIFT_MODELS) \
 	  | tee $(SIM_CHECKS)/selftest/scan_shift.log || status=1; \
+	echo "self-test: scan shift on a tile netlist with a spare flop's scan enable on core_rst_n"; \
+	sed '/ spare_g07_SDFHx1_0 (/,/;/s/\.SE([^)]*)/.SE(core_rst_n)/' $(TILE)/final.v \
+	  > $(SIM_CHECKS)/selftest/spare_enable.v; \
+	if cmp -s $(TILE)/final.v $(SIM_CHECKS)/selftest/spare_enable.v; then \
+	  echo "self-test: FAIL, the copy of the netlist is unchanged"; status=1; \
+	elif $(PYTHON) scripts/scan_shift.py --netlist $(SIM_CHECKS)/selftest/spare_enable.v --top qdec_tile \
+	    --out $(SIM_CHECKS)/selftest/scan_shift_spare --sim-run '$(SIM_RUN)' $(SCAN_SHIFT_MODELS) \
+	    > $(SIM_CHECKS)/selftest/scan_shift_spare.log 2>&1; then \
+	  echo "self-test: FAIL, scan shift passed a spare flop enabled by core_rst_n"; status=1; \
+	elif grep -q 'spare spare_g07_SDFHx1_0 pin SE comes from core_rst_n' $(SIM_CHECKS)/selftest/scan_shift_spare.log; then \
+	  echo "self-test: scan shift failed on the spare flop's scan enable, as it must"; \
+	else \
+	  echo "self-test: FAIL, scan shift failed, but not on the spare flop's scan enable"; status=1; fi; \
 	echo "self-test: reset check on RTL without the reset of ring_done"; \
 	$(PYTHON) scripts/x_reset.py --self-test --level top --rtl rtl/files.f --out $(SIM_CHECKS)/selftest/x_reset \
 	  --sim-run '$(SIM_RUN)' $(X_RESET_RTL_MODELS) | tee $(SIM_CHECKS)/selftest/x_reset.log || status=1; \
