@@ -10,19 +10,21 @@ folder and never rebuild them, so you must first build both levels
 through their final stage, for example with ``make views top-gds``. The
 drop is read from the final sign-off runs. Results go to ``build/checks``.
 
-=============================== ==============================================
-Command                         What it does
-=============================== ==============================================
-``make flat-timing``            times the top flat, in each mode and corner
-``make check-targets``          checks the layout targets, using flat timing
-                                for skew and insertion delay
-``make -k checks-layout``       both of the above, the second even when the
-                                first fails
-``make checks-layout-selftest`` runs each check on a bad input, where it must
-                                fail
-``make ir-maps``                draws the IR drop maps and writes the table
-                                of worst drops in ``doc/ir_drop.rst``
-=============================== ==============================================
+================================= ============================================
+Command                           What it does
+================================= ============================================
+``make flat-timing``              times the top flat, in each mode and corner
+``make check-targets``            checks the layout targets, using flat timing
+                                  for slack margins, skew and insertion delay
+``make -k checks-layout``         both of the above, the second even when the
+                                  first fails
+``make checks-layout-selftest``   runs each check on a bad input, where it
+                                  must fail
+``make check-floorplan-selftest`` runs the floorplan check's spare cell rules
+                                  on bad copies of the placed tile, in CI
+``make ir-maps``                  draws the IR drop maps and writes the table
+                                  of worst drops in ``doc/ir_drop.rst``
+================================= ============================================
 
 Each check exits non-zero on any miss and on any input that is missing or
 cannot be read. Run them with ``THREADS`` set to the cores you can spare,
@@ -85,8 +87,13 @@ Layout targets
 --------------
 
 ``make check-targets`` reads the final DEF of both levels, the tile's
-synthesized netlist and abstract, and the figures of the flat timing run.
-Fill, decap and tap cells are left out of every cell count.
+synthesized netlist and abstract, the spare plan in each level's flow
+settings, and the figures of all four flat timing sessions. Fill, decap and
+tap cells are left out of every cell count. The spare cells and their tie
+cells (see `Spare cells`_) are counted apart, so that every target set
+before them holds the same cells as before. The report gives each count
+and the tile's utilization both with and without them, and the limit
+applies to the figure without them.
 
 ===================================== =========================================
 Target                                Measure and limit
@@ -105,8 +112,18 @@ Channels                              between neighbouring tiles of a row,
 Spine to tile port registers          the widest gap in clock arrival between
                                       a tile's ``bc_*`` and ``rd_*``
                                       registers and the spine registers that
-                                      they talk to, under 20 ps at the slow
-                                      corner
+                                      they talk to, at most 15 ps for each
+                                      tile at the slow corner in both modes
+Flat hold margin                      hold WNS at least +3 ps in every mode
+                                      at both corners
+Flat setup margin                     setup WNS at least +20 ps at the slow
+                                      corner in both modes
+Placed and repair cells               tile at most 37,500 placed and 1,200
+                                      repair cells, top at most 23,000 placed
+                                      cells, spares and tie cells aside
+Spare cells                           each level's spares by type equal its
+                                      plan, and every rule of `Spare cells`_
+                                      holds on its final DEF
 Combined static drop                  the top's drop at a tile plus the tile's
                                       own worst drop, worst over the eight
                                       tiles, times 1.25, at most 3% of 0.7 V
@@ -131,7 +148,40 @@ limit:
   registers, and at the spine registers from the ``core_clk`` port
 * the register skew inside each tile and among the spine registers
 * the total placed cells of eight tiles and the top, against the planned
-  214,000
+  214,000, with and without the spares
+
+Spare cells
+-----------
+
+Each level holds groups of spare cells for later metal-only changes. The
+flow settings of the level give one group's cells (``spare_cells``), the
+number of groups (``spare_columns`` times ``spare_rows``), the tie cell
+and its fanout. A spare is named ``spare_gNN_CELL_K`` after its group and
+cell (``spare_g07_INVx2_1``), and a tie cell ``spare_gNN_tie_K`` drives the
+net ``spare_gNN_tie_net_K``. Two checks hold the spares to these rules: the
+floorplan check (``scripts/check_floorplan.py``) on the placed tile in CI,
+and the target check on the final DEF of both levels.
+
+* The spares by type equal the plan's table times the group count, and
+  every group holds exactly the table.
+* Every spare and tie cell is fixed, and none lies in the monitor's
+  keep-out (tile) or in a tile or SRAM (top).
+* No spare output is connected, and every spare input, the flop's
+  ``CLK``, ``D``, ``SI`` and ``SE`` included, is on a tie net of its own
+  group. No spare can therefore sit on a scan chain.
+* Each group has enough tie cells for its inputs, and a tie net holds its
+  own tie cell and at most its fanout of its group's spare inputs.
+* No spare or tie pin is on a net reached from ``core_clk`` or
+  ``ring_clk`` through buffers, inverters and clock gates, or on a net of
+  ``USE CLOCK``.
+
+The floorplan check also leaves the spare flops out of the count of scan
+flops that the chains must hold, and requires that none is on a chain. Its
+placed utilization (at most 70%) counts the spares, which take their sites
+like any cell, and it prints the figure without them as well. The scan
+shift simulation leaves the spare flops that are on no chain out of its
+coverage, and accepts a spare flop whose scan enable is tied low or comes
+from ``scan_en``.
 
 Self-test
 ---------
@@ -157,7 +207,44 @@ node of ``u_tile0`` pulled
 30 mV low
 top run without its VSS voltage  the IR maps stop before they write any
 file                             picture
+tile DEF with one spare dropped  the tile's spares by type miss an
+                                 ``INVx2`` and group ``spare_g07`` is short
+top DEF with a spare moved into  a top spare lies in ``u_tile1``
+``u_tile1``
+top DEF with a spare flop's      the spare's ``CLK`` is on a net from
+``CLK`` on ``core_clk``          ``core_clk``
+top DEF with a spare output on   a spare output is connected
+the net of ``scan_in[40]``
+flat figures with +2.5 ps of     the hold and setup margins and the port
+hold at FF, +15 ps of setup at   skew of ``u_tile3`` fail, and no other
+SS and 15.5 ps of port skew at   tile's skew
+``u_tile3``
+the functional flat sessions     two of the four sessions are missing
+alone
 ================================ ==============================================
+
+``make check-floorplan-selftest`` does the same for the floorplan check on
+copies of ``build/tile/place.def``, and CI runs it after the check itself.
+
+================================ ==============================================
+Bad input                        Expected failure
+================================ ==============================================
+a spare moved into the monitor's the spare is in the keep-out, and the
+keep-out                         keep-out count includes it
+one spare dropped                a spare type and group ``spare_g07`` are
+                                 short
+a spare output on the net of     a spare output is connected
+``scan_in[0]``
+a spare input on the net of      a spare input is off its group's tie nets
+``scan_in[0]``
+a spare flop's ``CLK`` on        the spare's ``CLK`` is on a net from
+``core_clk``                     ``core_clk`` and off its tie net
+a spare placed but not fixed     one spare is not fixed
+================================ ==============================================
+
+The scan shift self-test (``make checks-selftest``) also runs the scan
+shift on a copy of the tile netlist in which a spare flop's scan enable
+comes from ``core_rst_n``, and must fail there.
 
 IR drop maps
 ------------

@@ -303,7 +303,10 @@ Beside the keep-out it is 68.5%. The router's stage reports
 monitor as well. The floorplan check also holds the placed tile
 (``place.def``, before port buffers, clock tree and hold repair) to at
 most 70% of the core, counting taps and the monitor. That is 63.2% of the
-whole core, and the check prints 63.4% on its shorter core.
+whole core, and the check prints 63.4% on its shorter core. The spare cells
+and their tie cells count toward that limit, since they take their sites
+like any cell, and the check prints the figure without them as well. The
+54% target leaves them out, because it is held to the synthesized area.
 
 ====================================== ==========
 Part of the routed cell area           Area (um2)
