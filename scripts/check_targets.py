@@ -279,9 +279,9 @@ def main():
     utilization = cell_area / (width * height - monitor_area)
     spare_area = spares.get("tile", {}).get("area", 0.0)
     report.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                  f"tile utilization {utilization:.1%} ({cell_area:.1f} um2 synthesized over the core beside the "
+                  f"tile utilization {utilization:.2%} ({cell_area:.1f} um2 synthesized over the core beside the "
                   f"{monitor_area:.0f} um2 keep-out) without the spares and their tie cells, "
-                  f"{(cell_area + spare_area) / (width * height - monitor_area):.1%} with their {spare_area:.1f} um2 "
+                  f"{(cell_area + spare_area) / (width * height - monitor_area):.2%} with their {spare_area:.1f} um2 "
                   f"(target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE:.0%} without)")
     record = json.loads(Path(args.record).read_text())
     report.note(f"the floorplan stage recorded {record['cell_area_um2']:.1f} um2 of synthesized cells")
