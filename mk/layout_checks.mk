@@ -175,7 +175,7 @@ check-floorplan-selftest: $(CHECK_TILE)/place.odb
 	  -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( spare_g07_SDFHx1_0 CLK )/' $(PLACED_TILE) \
 	  > $(FLOORPLAN_SELFTEST)/clock.def
 	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/clock.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/clock.def),$(FLOORPLAN_SELFTEST)/clock.log,FAIL  tile: no spare or tie pin on the .* nets from core_clk.*spare_g07_SDFHx1_0/CLK on core_clk,a spare flop on a clock net)
-	grep -q 'FAIL  tile: .* spare flop clocks on .* 1 not (spare_g07_SDFHx1_0)' $(FLOORPLAN_SELFTEST)/clock.log
+	grep -q 'FAIL  tile: no spare input on a net but .*spare_g07_SDFHx1_0/CLK on core_clk' $(FLOORPLAN_SELFTEST)/clock.log
 	@echo "selftest: floorplan with a spare placed but not fixed"
 	sed '/^ *- spare_g07_NAND2x1_0 /s/+ FIXED/+ PLACED/' $(PLACED_TILE) > $(FLOORPLAN_SELFTEST)/unfixed.def
 	$(call must_fail,$(PLACED_TILE),$(FLOORPLAN_SELFTEST)/unfixed.def,$(call floorplan_check,$(FLOORPLAN_SELFTEST)/unfixed.def),$(FLOORPLAN_SELFTEST)/unfixed.log,FAIL  tile: .* spare and tie cells fixed.* 1 not (spare_g07_NAND2x1_0),a spare that is not fixed)
