@@ -376,6 +376,13 @@ check-floorplan: $(TILE)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/place.def --settings flow/tile/settings.tcl \
 	  --record $(TILE)/floorplan.json --lef views/tile_monitor.lef
 
+# Longest connection to a spare group at each level and its delay at SS,
+# with the groups as built where the spares stages have run
+.PHONY: spare-wire-delay
+spare-wire-delay: kit
+	SPARE_LIBS='$(LIBS_SS)' SPARE_RC=$(KIT)/setRC.tcl SPARE_LOGS='$(TILE)/spares.log $(TOP)/spares.log' \
+	  SPARE_OUT=$(BUILD)/checks/spare_wire sta -no_init -no_splash -exit scripts/spare_wire_delay.tcl
+
 # Testbench runs on the RTL
 test:
 	status=0; \
