@@ -325,3 +325,187 @@ The scan flip-flop takes 25% more area than the plain one of the same
 drive, so scan accounts for 516 of the 1,215 um2 that layout adds, though
 it adds only 159 cells. The cell counts of each step are derived in the
 specification (Sizes, Cells added in layout).
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later repair of the
+function can be made by a change of the metal layers alone. The spares
+serve no function of the release. Every input of a spare cell is tied low
+by a tie cell of its own group, every output is open, and a spare
+flip-flop is on no clock net and in no scan chain. A change that uses a
+spare connects it in metal, and a spare flip-flop is then joined to a
+clock leaf and stitched into a scan chain by that change (the integration
+guide, section Metal-only changes).
+
+Every group of a level holds the same cells, all of the kit's L flavour:
+
+=================================================== ======= =======
+Cell                                                Tile    Top
+=================================================== ======= =======
+``SDFHx1`` scan flip-flop                           1       3
+``FAx1`` full adder                                 1       1
+``XOR2x1``                                          1       1
+``AND2x2``, ``OR2x2``, ``NAND2x1``, ``NOR2x1``      1 each  1 each
+``AO21x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``    1 each  1 each
+``INVx2``                                           2       2
+``BUFx2``                                           2       1
+Spare cells in a group                              15      16
+``TIELOx1``, at most 16 inputs on each              3       3
+Groups                                              25      24
+Spare cells in all                                  375     384
+=================================================== ======= =======
+
+The tile's 375 spares are about 1% of its 37,464 placed cells in release
+1.1.1, and take 48.5 um2 with their tie cells. The top's groups are sized
+for a change as large as the defect count of release 1.2, which added 60
+flip-flops, 19 full adders, 24 exclusive ORs and some 250 simple gates,
+inverters and buffers (record E01). The top holds 72 spare flip-flops, 24
+full adders, 24 exclusive ORs and 264 simple gates, inverters and buffers.
+
+Placement
+~~~~~~~~~
+
+The spares stage (``flow/common/spares.tcl``, with the settings at the
+end of ``flow/tile/settings.tcl`` and ``flow/top/settings.tcl``) runs right
+after global placement, so the tile that CI's floorplan check reads
+already holds its spares. It lays a grid over the box of the placed cells
+of the level's units and puts each group, in up to three rows, at the free
+place nearest its grid point. Every spare and tie cell is locked. The
+gates and the tie cells are kept from repair. The flip-flops are not,
+because the clock tree builder stops on a kept flip-flop, and repair
+finds nothing to change on a flip-flop whose inputs are tied.
+
+========= ====== ============================================== =================
+Level     Grid   Units whose cells span the grid                Pitch
+========= ====== ============================================== =================
+Tile      5 x 5  node, links, vertex and edge elements          about 20.2 x 17.0 um
+Top       12 x 2 ingress, loader, controller, committer,        about 40.1 x 25.6 um
+                 reduction and ring control
+========= ====== ============================================== =================
+
+The pitch follows the box that global placement gives the units, so each
+build prints it in ``build/tile/spares.log`` and ``build/top/spares.log``
+and lists every group's place and the unit with the most cells near it in
+``build/tile/spares.rpt`` and ``build/top/spares.rpt``. In release 1.3:
+**[placeholder: pitches and group places of the release build]**.
+
+In the tile the units' box covers nearly the whole core, so the groups
+lie among the vertex elements, the edge elements and ring stages, the
+links between them, and the node's command and reduction registers,
+whose fan-out spans the tile. At the top the two rows run along the
+lower and upper halves of the spine. The end columns lie beside the
+ingress in the west and the committer in the east, the middle columns
+beside the controller, the loader, the reduction root and the broadcast,
+and the columns between them in the half-spines, which carry the
+broadcast and reduction wires to the tiles and the ring control.
+
+What the spares can repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change of the tile changes its one layout, which the top
+places eight times, so every tile gets the change. Inside the tile, the
+24 vertex elements and the 84 edge elements are copies of two modules
+(``qdec_vertex`` and ``qdec_edge``). A fault in either module is in every
+copy, and its repair needs the same cells 24 or 84 times over: one gate in
+every edge element takes 84 cells, and one flip-flop in every vertex
+element takes 24 of the tile's 25 spare flip-flops. The spares do not
+cover such a fault, which needs a new layout.
+
+The tile's spares serve the logic that exists once in the tile:
+
+* the node (``u_tile_node``): the ``bc_*`` input registers and the
+  command decode, the check stage controls, the reduction of the step
+  limits and conflict flags, and the ``rd_*`` record registers;
+* the links (``u_link``): the pointer phases and shadow captures and the
+  trace token steps;
+* the tile's own logic in ``qdec_tile``: the flip decode, the correction
+  fold, the read data select, the enables of the weight, check and flip
+  clock gates, and ``east_push_out``;
+* a fix at the boundary of one element, such as a changed input of one
+  vertex element's absorption select, one edge element's far endpoint or
+  link flag, or one edge's qubit in the correction fold, which changes the
+  connections of one copy and not its module.
+
+Every unit of the top exists once, so the top's spares serve a change in
+any of them.
+
+Group pitch
+~~~~~~~~~~~
+
+A metal-only change adds wire that no timing run has seen, and the longest
+such wire sets the timing margin that each level keeps for it. A change
+may need more cells of one type than the nearest group holds, or find them
+taken by an earlier change, so the plan allows a connection from any cell
+to its second-nearest group. Inside the grid the second-nearest group lies
+at most (px + py) / 2 away in Manhattan distance, for pitches px and py.
+At a corner of the units' box it lies one pitch farther along the shorter
+side, at (px + py) / 2 + min(px, py). The far side of the group adds half
+its width and height (3.6 by 0.81 um in the tile, 4.4 by 0.81 um at the
+top).
+
+``make spare-wire-delay`` times that connection at the slow corner with
+``scripts/spare_wire_delay.tcl``. It writes a netlist in which each spare
+output drives the input of a ``NAND2x1`` over a wire of the given length,
+with the kit's resistance and capacitance per um of each layer
+(``$FLOW_HOME/platforms/asap7/setRC.tcl``) in ten RC segments, and times
+it in OpenSTA with the kit's SS libraries and sign-off's late derate of
+5%. The added delay is the arrival at the ``NAND2x1`` output against the
+same cells with no wire, on the worse edge, so it counts the driver's
+larger load, the wire and the load's slower input. M2 has the largest RC
+per um and gives the largest figures. Long connections are driven by the
+x2 cells of a group (``BUFx2``, ``INVx2``, ``AND2x2``, ``OR2x2``), and the
+slowest of them, ``OR2x2``, sets the figure. The report of the run at
+commit b6078c2 (``build/checks/spare_wire/report.txt``) gives:
+
+=================================== =============== ===============
+Figure                              Tile            Top
+=================================== =============== ===============
+Pitch                               20.2 x 17.0 um  40.1 x 25.6 um
+Second-nearest group, inside        20.8 um         35.5 um
+Longest connection, at a corner     37.8 um         61.1 um
+Its delay, x2 driver on M2          32.4 ps         53.1 ps
+Its delay, x1 gate on M2            43.5 to 51.2 ps 71.3 to 81.7 ps
+=================================== =============== ===============
+
+The setup target at SS of each level is therefore at least +10 ps and at
+least the delay of its longest connection from an x2 spare: +32.4 ps for
+the tile and +53.1 ps for the top. The +10 ps alone covers an x2 spare up
+to 11.5 um and an x1 gate up to 6.7 um on M2. A grid fine enough to keep
+every connection within it would need a pitch near 6 um in the tile,
+about 240 groups or nearly 10% of its cells, so the plan keeps about 1%
+of the cells as spares and raises the target instead.
+
+The other outputs of a group are weaker. At the tile's longest connection
+a spare flip-flop adds 59.6 ps, the full adder's carry output (``CON``)
+76.0 ps and its sum output (``SN``) 188.3 ps on M2. A load farther than
+5 um from one of these outputs or from an x1 gate is therefore driven
+through the group's ``BUFx2`` or ``INVx2``, whose delay is part of the
+change's logic, and the sum output drives only a cell of its own group.
+
+The estimate leaves out:
+
+* the groups as built. The report adds the longest connection of the
+  groups that each spares stage logged, when the logs are in the build.
+  A group that the stage moved off its grid point, beside a macro or the
+  end of the spine, lengthens the top's figure, and the target follows
+  the larger of the two. In release 1.3: **[placeholder: as-built
+  longest connection and delay of both levels from the release build]**;
+* detours, since a routed wire is longer than the Manhattan distance,
+  vias, and coupling to neighbouring wires;
+* the driver of an existing net that a change taps. It takes the new
+  wire, and an x1 driver then adds up to 51.2 ps in the tile at the
+  longest connection, to every path through it;
+* a spare gate put into an existing path, which adds two connections and
+  the gate: a ``BUFx2`` between two x2 drivers 37.8 um away on each side
+  adds 63.9 ps in the tile. Such a change needs the slack of its own
+  paths;
+* hold, which a new short path can break at FF, and every corner other
+  than SS.
+
+A spare flip-flop joined to a clock leaf adds load to that leaf. One
+joined 37.8 um from a leaf of 37 sinks, the median leaf of release
+1.1.1's routed top, moves the leaf's sinks by 11.5 ps behind a
+``BUFx4``, 6.3 ps behind a ``BUFx8`` and 4.6 ps behind a ``BUFx12`` (the
+same report, on M4). The integration guide gives the leaves that a spare
+flip-flop may join.
