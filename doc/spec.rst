@@ -265,6 +265,21 @@ that the floorplan target of 54% is held to, and its routed cells fill
 67.4% of the whole core in release 1.0 and 67.5% in release 1.1 (Top
 floorplan, Tile utilization).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels carry spare cells for a later metal-only
+repair of the function: 375 in the tile and 384 at the top, in groups
+with their own tie cells (Top floorplan, Spare cells). They serve no
+function of the release, so the size targets count the cells without
+them. The tile's target of at most 37,500 placed cells, the top's of at
+most 23,000 and the tile's utilization of 54% within one point count
+every cell but the spares and their tie cells. The spares are counted
+by type against the plan's table, and the run records give each count
+with and without them. Counted with them, the tile would miss its cell
+target, since release 1.1.1 placed 37,464 cells, and its 48.5 um2 would
+add over half a point to its 54.8% of utilization.
+
 Clocks, modes and resets
 ------------------------
 
@@ -380,12 +395,12 @@ that a slide pushes into a retained round changes that round's defects in
 the window, and its count still gives what the ingress formed. Overflow
 words and the last word of a stream carry their counts too.
 
-Release 1.2 is made by an ECO on the routed top of release 1.1.1, so the
-tiles, the SRAMs, every port and every other field are those of 1.1.1. A
-user of 1.1.1 sees bits 96:91 change from 0 to the count, and the top's
-``core_clk`` scan chains 40 to 43 grow by the count's flip-flops (the
-integration guide, section Test). Release 1.1.1 stays signed off for a
-user who needs no count.
+The count is part of the design from release 1.2 on. In release 1.1.1
+bits 96:91 read 0, and a user of 1.1.1 sees only those bits change. Every
+other field and every port behaves as in 1.1.1 in every cycle. Release 1.3
+has the function of release 1.2 in a new layout of both levels, so the
+lengths of the scan chains differ from release to release (the
+integration guide, section Test).
 
 Weight ring and monitor
 -----------------------
@@ -423,12 +438,17 @@ estimate.
 Test
 ----
 
-Every flip-flop except the reset synchronizers is a scan flip-flop, and
-each chain has one clock. Each tile has four ``core_clk`` chains and one
-``ring_clk`` chain, taken straight to top ports. The top adds four
-``core_clk`` chains and one ``ring_clk`` chain of its own. Clock gates are
-the kit's ICG cell behind the wrapper ``qdec_clock_gate``, with their test
-enable on ``scan_en``.
+Every flip-flop that the function uses, except the reset synchronizers, is
+a scan flip-flop on a chain, and each chain has one clock. Each tile has
+four ``core_clk`` chains and one ``ring_clk`` chain, taken straight to top
+ports. The top adds four ``core_clk`` chains and one ``ring_clk`` chain of
+its own. Clock gates are the kit's ICG cell behind the wrapper
+``qdec_clock_gate``, with their test enable on ``scan_en``.
+
+A spare flip-flop holds no state and is in no chain. The change that puts
+it to use joins it to a clock leaf and stitches it into a chain of the
+same clock, so full scan holds for every flip-flop in use after the change
+too (the integration guide, section Metal-only changes).
 
 Power
 -----
