@@ -36,10 +36,10 @@ Port               Dir   Bits  Clock    Meaning
 
 Scan chains 0 to 39 belong to the tiles (tile ``t`` has chains ``5t`` to
 ``5t+4``, the last of them on ``ring_clk``). Chains 40 to 43 are the top's
-``core_clk`` chains and chain 44 its ``ring_clk`` chain. Release 1.2 adds
-the count's flip-flops to chains 40 to 42, so their lengths differ from
-those of 1.1.1. The integration guide gives each chain's length and
-polarity in both releases.
+``core_clk`` chains and chain 44 its ``ring_clk`` chain. The lengths of the
+top's chains differ from release to release, because release 1.2 added the
+defect count's flip-flops and release 1.3 is a new layout. The integration
+guide gives each chain's length and polarity in each release.
 
 Syndrome beat
 -------------
@@ -70,7 +70,7 @@ Bits       Content
 88:81      round tag of that round
 89         last round of its stream
 90         overflow: the slide ran out of blossom table entries
-96:91      defect count of that round (from release 1.2; 0 in 1.1.1)
+96:91      defect count of that round (0 in release 1.1.1)
 127:97     0
 ========== ==========================================================
 
@@ -85,10 +85,10 @@ gives what arrived at the port. Overflow words and the last word of a
 stream carry their counts too. A core reset empties the window and the
 correction FIFO together with their counts.
 
-In release 1.1.1 bits 96:91 read 0. Release 1.2 is the same design with
-this field added by an ECO on the routed top of 1.1.1, so every other bit
-of every word and every other port behaves exactly as in 1.1.1 in every
-cycle.
+The count is part of the design from release 1.2 on, and release 1.3 has
+the function of release 1.2 in a new layout. In release 1.1.1 bits 96:91
+read 0. Every other bit of every word and every other port behaves as in
+1.1.1 in every cycle.
 
 Tile ports
 ----------
