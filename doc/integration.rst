@@ -136,8 +136,9 @@ outcomes in bits 39 to 0 (vertex ``i`` in bit ``i``, 24 vertices at 7 by
 7), the round tag in bits 47 to 40 and the last-round flag in bit 48. A
 correction word carries the data-qubit flips of one round from bit 0 up
 (qubit ``row * 7 + col``, 49 bits at 7 by 7), its round tag in bits 88 to
-81, the last-round flag in bit 89, the overflow flag in bit 90 and, from
-release 1.2, the round's defect count in bits 96 to 91. Once
+81, the last-round flag in bit 89, the overflow flag in bit 90 and the
+round's defect count in bits 96 to 91. The count is part of the design
+from release 1.2 on, and in release 1.1.1 those bits read 0. Once
 ``corr_valid`` is 1 it holds, with ``corr_data``, until you take the word.
 Correction words leave in round order. The Interface chapter (sections
 Syndrome beat, Correction word and Streams) gives the full formats and
@@ -347,12 +348,11 @@ timed at speed.
 Hand-off views
 --------------
 
-Release 1.2 hands over its top from ``build/eco/handoff``, which ``make
-handoff-eco`` writes after the ECO's sign-off run: the ECO top's GDS,
-netlist, extraction, abstract, timing views by corner and plain
-constraints, and release 1.1.1's tile and monitor folders as they are. The
-tile is the same in both releases. A chip that needs no defect count can
-keep release 1.1.1's ``build/handoff``, which the same build still writes.
+Release 1.3 hands over both levels from ``build/handoff``, which ``make
+handoff`` writes from the routed databases of the same build, with the
+defect count in the top. A chip that needs no defect count can keep the
+hand-off of release 1.1.1, in which bits 96:91 read 0 and every other bit
+and port behaves as in the later releases.
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 databases as they stand, with a folder for each level (``qdec_top``,
