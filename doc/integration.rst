@@ -272,6 +272,14 @@ not ``USE CLOCK`` in that level's abstract. On the layouts of release 1.0
 the tile's abstract, which the top reads, differs from release 1.0's own
 only in those two lines, and the tile's timing views are unchanged.
 
+Release 1.3 is a new layout of both levels, and its abstracts keep
+release 1.1.1's pins: the same names, directions, layers, shapes and
+places at the tile and at the top. The pins come from the floorplan and
+pin scripts of 1.1.1, which release 1.3 does not change, and the release
+record shows an empty difference between the pin sections of the two
+releases' LEF files (**[placeholder: record of the release 1.3 build]**).
+A metal-only change keeps the pins too.
+
 Keep-outs
 ---------
 
