@@ -310,40 +310,43 @@ LVS on the chip.
 Test
 ----
 
-Every flip-flop except the reset synchronizers is a scan flip-flop, and
-each chain has one clock. There are 45 chains. Tile ``t`` owns chains
-``5t`` to ``5t+4``, the last of them on ``ring_clk``. Chains 40 to 43 are
-the top's ``core_clk`` chains and chain 44 its ``ring_clk`` chain. Every
-clock gate is the kit's ICG cell with its test enable on ``scan_en``.
+Every flip-flop that the function uses, except the reset synchronizers, is
+a scan flip-flop on a chain, and each chain has one clock. There are 45
+chains. Tile ``t`` owns chains ``5t`` to ``5t+4``, the last of them on
+``ring_clk``. Chains 40 to 43 are the top's ``core_clk`` chains and chain
+44 its ``ring_clk`` chain. Every clock gate is the kit's ICG cell with its
+test enable on ``scan_en``. The spare flip-flops are in no chain until a
+metal-only change uses them (section Metal-only changes).
 
-======================== ========== ================ ========
-Chains                   Clock      Flip-flops       Inverts
-======================== ========== ================ ========
-``5t`` to ``5t+3``       core_clk   1,471 to 1,474   no
-``5t+4``                 ring_clk   681              no
-40 to 43                 core_clk   911 to 913       no
-44                       ring_clk   9                no
-======================== ========== ================ ========
+======================== ========== ================ ================ ========
+Chains                   Clock      1.1.1 and 1.2    1.3              Inverts
+======================== ========== ================ ================ ========
+``5t`` to ``5t+3``       core_clk   1,471 to 1,474   **TBD**          no
+``5t+4``                 ring_clk   681              **TBD**          no
+======================== ========== ================ ================ ========
 
 The lengths are those of the routed netlist, traced and shifted by the
-project's scan shift check. The longest chain takes 1,474 shift cycles,
-14.7 us at 100 MHz.
+project's scan shift check. In releases 1.1.1 and 1.2 the longest chain
+takes 1,474 shift cycles, 14.7 us at 100 MHz.
 
-Release 1.2 adds the 60 flip-flops of the defect count to chains 40 to 42,
-in pairs, so that no chain changes its polarity. The tiles' chains are
-those of release 1.1.1. A tester program for release 1.1.1 must take the
-new lengths of chains 40 to 42, and the longest chain still takes 1,474
-shift cycles.
+The top's chains differ by release. Release 1.2 added the 60 flip-flops
+of the defect count to chains 40 to 42, in pairs, so that no chain changed
+its polarity. Release 1.3 builds the count with the rest of the top and
+stitches every chain anew, so its lengths are those of its own build. A
+tester program must take the lengths of the release that it tests.
 
-======= ========== ======= ======= ========
-Chain   Clock      1.1.1   1.2     Inverts
-======= ========== ======= ======= ========
-40      core_clk   913     925     no
-41      core_clk   911     941     no
-42      core_clk   911     929     no
-43      core_clk   911     911     no
-44      ring_clk   9       9       no
-======= ========== ======= ======= ========
+======= ========== ======= ======= ======== ========
+Chain   Clock      1.1.1   1.2     1.3      Inverts
+======= ========== ======= ======= ======== ========
+40      core_clk   913     925     **TBD**  no
+41      core_clk   911     941     **TBD**  no
+42      core_clk   911     929     **TBD**  no
+43      core_clk   911     911     **TBD**  no
+44      ring_clk   9       9       **TBD**  no
+======= ========== ======= ======= ======== ========
+
+**[Placeholder: the 1.3 columns of both tables, and the longest chain of
+release 1.3, come from the scan shift check of the release build.]**
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1, both resets at 1 and
 every functional input still, and clock ``core_clk`` and ``ring_clk``
