@@ -356,6 +356,76 @@ ordinary inputs. In mode ``func`` both controls must be 0. The block is
 constrained and signed off in these two modes only, so capture is not
 timed at speed.
 
+Metal-only changes
+------------------
+
+From release 1.3 the tile and the top carry groups of spare cells for a
+later repair of the function that changes only the metal layers. The
+specification's Top floorplan chapter (section Spare cells) lists each
+group's cells, the grid and the units that the groups lie beside, and the
+changes that the tile's spares can and cannot repair. Until a change uses
+them, every spare input is tied low, every output is open, and the spare
+flip-flops are on no clock net and in no chain. A change of the tile
+reaches all eight tiles, because the top places one tile layout eight
+times.
+
+A change uses the spares in this way:
+
+#. Take the cells from the group nearest the logic that changes, and from
+   the second-nearest group where the nearest one lacks a cell. The
+   longest connection that this allows is 37.8 um in the tile and 61.1 um
+   at the top, and each level's setup target keeps room for one such
+   connection driven by an x2 spare (Top floorplan, Group pitch).
+#. Drive every connection longer than 5 um from one of the group's x2
+   cells (``BUFx2``, ``INVx2``, ``AND2x2``, ``OR2x2``). Put the group's
+   ``BUFx2`` or ``INVx2`` behind an x1 gate, a spare flip-flop or the full
+   adder's carry output whose load lies farther than that, and use the
+   full adder's sum output only within its group.
+#. Take each input that the change uses off its tie net and connect it.
+   Inputs that the change does not use stay on their tie cells.
+#. Route the new connections with every cell in its place, and sign the
+   changed level off again, with flat timing across both levels and the
+   targets check.
+
+A spare flip-flop that a change uses is clocked and scanned like every
+other flip-flop. The change connects its ``CLK`` to a clock leaf of the
+clock of the logic that it joins, close to that leaf's sinks, since a
+metal-only change cannot add a clock buffer. It connects ``SE`` to the
+nearest ``scan_en`` net and stitches the flip-flop into a chain of the
+same clock. To do that it cuts one link of the chain, the wire from one
+flip-flop's output to the next one's ``SI``, and joins the first
+flip-flop's output to the spare's ``SI`` and the spare's ``QN`` to the
+second one's ``SI``. The chain then grows by one flip-flop. Every scan
+flip-flop of the kit inverts, because it has only the ``QN`` output, so
+one added flip-flop also turns the chain's polarity. Stitch spare
+flip-flops in pairs, or take a spare ``INVx2`` into the link, and give the
+chain's new length in the tables of section Test. Full scan thus holds for
+every flip-flop that the function uses: a spare flip-flop holds no state
+until a change uses it, and the change that uses it puts it on a chain.
+
+A spare flip-flop never joins:
+
+* a leaf that clocks a port register of the spine, that is a register
+  that drives a tile's ``bc_*`` inputs or takes a tile's ``rd_*`` outputs,
+* a net that reaches a tile's clock pin, such as the net of a delay buffer
+  on a tile's ``core_clk`` pin.
+
+The spine's port registers and the tiles' port registers must stay within
+15 ps of each other at the slow corner at every tile, and a sink added to
+one of those nets moves one side of that gap. In release 1.2 three added
+sinks on a leaf that also clocked spine port registers moved ``u_tile7``
+from 15.2 to 21.6 ps (record E01), and release 1.2 found its 348 spine
+port registers, on 42 leaves, by tracing the logic from every tile's
+``bc_*`` and ``rd_*`` pins to the first flip-flops. In the tile, a leaf that
+clocks the tile's own ``bc_*`` or ``rd_*`` registers moves the port
+registers of all eight tiles at once, and the same 15 ps holds.
+
+Any other leaf may take a spare flip-flop, and the change checks the
+leaf's added load against the same 15 ps. One spare flip-flop 37.8 um
+from a leaf of 37 sinks moves those sinks by 4.6 ps behind a ``BUFx12``
+and by 11.5 ps behind a ``BUFx4`` at SS (Top floorplan, Group pitch), so
+pick a leaf near the flip-flop and with a strong buffer.
+
 Hand-off views
 --------------
 
