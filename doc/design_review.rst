@@ -12,8 +12,10 @@ release 1.0 for area and power, and are closed or left open by release
 1.1. Row G11 comes from that release's own sign-off, and rows G12 to G15
 from the review of release 1.1, closed or left open by release 1.1.1.
 Rows E1 to E6 come from the review of the release 1.2 job, which adds the
-defect count by an ECO on the routed top of release 1.1.1. The bench runs
-are those of the testbench chapter.
+defect count by an ECO on the routed top of release 1.1.1. Rows L1 to L6
+come from the review of the plan of release 1.3, which folds the count into
+the sources, adds spare cells to both levels and lays both out anew. The
+bench runs are those of the testbench chapter.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +447,70 @@ are those of the testbench chapter.
        and case patch is written from the interface chapter apart from the
        RTL patch.
      - ``make ci``, and the order of the patches in ``eco/``
+   * - L1
+     - A tile setup bound of 5 ps below +3.4 ps, never below 0, is 0 ps.
+       The tile's worst path is the link input ``east_grown_in[64]`` on its
+       550 ps budget, where the spares beside the links would serve, so the
+       first metal-only change through a link-side spare fails the tile's
+       own sign-off, though flat timing has +36.7 ps.
+     - high
+     - The setup target at SS of each level is at least +10 ps and at least
+       the delay of its longest spare connection from an x2 spare, 32.4 ps
+       in the tile and 53.1 ps at the top (Top floorplan, Group pitch). The
+       link cycle is split again, 0.37, 0.15 and 0.48 ns, and flat timing
+       confirms the split (Tile port budgets).
+     - the tile's sign-off goals on setup, ``make spare-wire-delay``, flat
+       timing across both levels
+   * - L2
+     - Port register skew kept under 20 ps leaves no room for a spare
+       flip-flop joined to a leaf. Release 1.2 has 19.9 ps at ``u_tile3``,
+       and three added sinks on one leaf moved ``u_tile7`` from 15.2 to
+       21.6 ps (record E01). A metal-only change cannot add a clock buffer.
+     - medium
+     - At most 15 ps at every tile. A spare flip-flop never joins a leaf of
+       the spine's port registers or a net that reaches a tile's clock pin,
+       and the added load of any other leaf is checked against the 15 ps
+       (integration guide, Metal-only changes).
+     - the targets check's port skew target
+   * - L3
+     - Spares counted as placed or repair cells break the tile's target of
+       at most 37,500 placed cells (37,464 in release 1.1.1, with about 375
+       spares to come) and its utilization ceiling of 55% (54.8%, which the
+       spares' area would raise by over half a point).
+     - medium
+     - The size and utilization targets count the cells without the spares
+       and their tie cells. The spares are counted by type against the
+       plan's table, and the records give both figures (Sizes, Spare
+       cells).
+     - the targets check, with its targets counted without spares
+   * - L4
+     - An old commit no longer passes a new sign-off run against the
+       present bench and cases, so a README that says each earlier release
+       is rebuilt from its commit cannot promise a new SIGNOFF PASS.
+     - low
+     - The README says that each earlier commit rebuilds exactly and that
+       its sign-off is the one recorded in runs V01 to V04.
+     - the README's rebuild notes, runs V01 to V04
+   * - L5
+     - A committed checker of the LEF pins would be an own check of what
+       sign-off's frozen check covers, and no start database of release
+       1.1.1 remains in ``main`` for that check to compare with.
+     - low
+     - The pins come from the unchanged floorplan and pin scripts, and no
+       own check is added. The release record shows an empty difference
+       between the pin sections of the LEF files of 1.1.1 and 1.3
+       (integration guide, Layers).
+     - the empty difference of the LEF pin sections in the release record
+   * - L6
+     - Spares inserted after the database that CI's floorplan check reads
+       escape that check. Spare cells serve no function of the release and
+       need a written reason, and full scan was stated for every
+       flip-flop, which spares in no chain do not meet.
+     - medium
+     - The spare stage runs right after global placement, inside CI's tile
+       flow. The documents give the reason, a later repair of the function
+       (Top floorplan, Spare cells), and full scan holds for every
+       flip-flop that the function uses, a spare being stitched by the
+       change that uses it (specification, Test).
+     - the spare stage within CI's flow and the floorplan check, the
+       documents' reason
