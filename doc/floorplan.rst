@@ -373,8 +373,7 @@ already holds its spares. It lays a grid over the box of the placed cells
 of the level's units and puts each group, in up to three rows, at the free
 place nearest its grid point. Every spare and tie cell is locked. The
 gates and the tie cells are kept from repair. The flip-flops are not,
-because the clock tree builder stops on a kept flip-flop, and repair
-finds nothing to change on a flip-flop whose inputs are tied.
+because the clock tree builder stops on a kept flip-flop.
 
 ========= ====== ============================================== =================
 Level     Grid   Units whose cells span the grid                Pitch
@@ -487,9 +486,9 @@ The estimate leaves out:
 
 * the groups as built. The report adds the longest connection of the
   groups that each spares stage logged, when the logs are in the build.
-  A group that the stage moved off its grid point, beside a macro or the
-  end of the spine, lengthens the top's figure, and the target follows
-  the larger of the two. In release 1.3: **[placeholder: as-built
+  A group that the stage moved off its grid point, beside a macro or at
+  the end of the spine, can lengthen a level's figure, and the target
+  follows the larger of the two. In release 1.3: **[placeholder: as-built
   longest connection and delay of both levels from the release build]**;
 * detours, since a routed wire is longer than the Manhattan distance,
   vias, and coupling to neighbouring wires;
@@ -497,9 +496,9 @@ The estimate leaves out:
   wire, and an x1 driver then adds up to 51.2 ps in the tile at the
   longest connection, to every path through it;
 * a spare gate put into an existing path, which adds two connections and
-  the gate: a ``BUFx2`` between two x2 drivers 37.8 um away on each side
-  adds 63.9 ps in the tile. Such a change needs the slack of its own
-  paths;
+  the gate: a ``BUFx2`` put into a net 37.8 um from its x2 driver and
+  37.8 um from its load adds 63.9 ps in the tile. Such a change needs the
+  slack of its own paths;
 * hold, which a new short path can break at FF, and every corner other
   than SS.
 
