@@ -415,17 +415,14 @@ signoff: packages
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k $(ECO_OWN_CHECKS) eco-checks-selftest || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff-selftest handoff-check-selftest || status=1; \
-	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
 # Every step runs, so that one report shows all failures; any of them fails CI
 ci: packages
-	$(MAKE) -k -j 3 function function-eco ci-layout
+	$(MAKE) -k -j 3 function ci-layout
 
 # The layout part of CI, which runs beside the simulations
 ci-layout:
@@ -438,5 +435,3 @@ packages:
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/kit $(BUILD)/handoff
 
-# ECOs on the routed databases of this release
-include eco/eco.mk

@@ -8,7 +8,6 @@ python=${PYTHON:-/usr/bin/python3}
 packages=()
 command -v bc > /dev/null || packages+=(bc)
 command -v make > /dev/null || packages+=(make)
-command -v patch > /dev/null || packages+=(patch)
 command -v gunzip > /dev/null || packages+=(gzip)
 command -v sha256sum > /dev/null || packages+=(coreutils)
 "$python" -c "import networkx" 2> /dev/null || packages+=(python3-networkx)
