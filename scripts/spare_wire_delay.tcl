@@ -56,12 +56,12 @@ foreach layer $layers {
   dict set rc $layer [list $ohms $farads]
 }
 
-# Longest connection of the plan: from a corner of the units' box to the
-# second-nearest group, to the far side of that group
+# Longest connection of the plan: from the point of the units' box
+# farthest from every group to the far side of its nearest group
 proc plan_reach {level} {
   dict with level {
     set near [expr {($pitch_x + $pitch_y) / 2.0}]
-    return [expr {$near + min($pitch_x, $pitch_y) + ($group_width + $group_height) / 2.0}]
+    return [expr {$near + ($group_width + $group_height) / 2.0}]
   }
 }
 
@@ -89,8 +89,8 @@ proc built_reach {log} {
       set distances [lsort -real [lmap group $groups {
         expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}
       }]]
-      if {[lindex $distances 1] > $worst} {
-        set worst [lindex $distances 1]
+      if {[lindex $distances 0] > $worst} {
+        set worst [lindex $distances 0]
         set worst_place [format "(%.1f %.1f)" $x $y]
       }
     }
@@ -363,7 +363,7 @@ foreach layer $layers {
 }
 
 puts $report ""
-puts $report "Longest connection, from a cell to the far side of its second-nearest group"
+puts $report "Longest connection, from a cell to the far side of its nearest group"
 dict for {name level} $plan {
   puts $report [format "  %-5s plan: pitch %.1f x %.1f um, group %.1f x %.2f um: %.1f um" $name \
     [dict get $level pitch_x] [dict get $level pitch_y] [dict get $level group_width] \
