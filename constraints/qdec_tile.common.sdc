@@ -55,9 +55,9 @@ set_output_delay {*}$core -min 0 [get_ports rd_*]
 
 # Time-like links to the neighbouring tiles
 set link_inputs [get_ports -filter "direction == input" {west_* east_*}]
-set_input_delay {*}$core -max 520 $link_inputs
+set_input_delay {*}$core -max 500 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max [expr {$core_period - 370}] $link_outputs
+set_output_delay {*}$core -max [expr {$core_period - 350}] $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # Weight ring

@@ -25,17 +25,17 @@ input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["west_*_in*", "east_*_in*"]
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = ["west_*_out*", "east_*_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.63]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["west_*_out*", "east_*_out*"]
 modes = ["shift"]
-output_ns = [0.0, 9.63]
+output_ns = [0.0, 9.65]
 
 [[timing.port]]
 name = "rd_*"

@@ -80,7 +80,7 @@ set clock_delay_flavours {_L _SL}
 
 # Repair margins
 set setup_margin 10
-set hold_margin 6
+set hold_margin 10
 
 # Routing
 set signal_layers M2-M7
