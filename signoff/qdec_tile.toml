@@ -103,6 +103,34 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
 # The process and thermal monitor, a black box in the keep-out
+
+# Margins of release 1.3 for metal-only changes through the spares. Setup
+# at SS covers the longest spare connection as built (23.2 um, 20.0 ps, from
+# the spare wire delay report) and at least 10 ps; hold keeps 3 ps at SS and FF.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.003
+
 [[macro]]
 name = "tile_monitor"
 lef = "views/tile_monitor.lef"

@@ -77,6 +77,34 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
 
 # SRAMs, with the project's behavioural models
+
+# Margins of release 1.3 for metal-only changes through the spares. Setup
+# at SS covers the longest spare connection as built (44.1 um, 37.7 ps, from
+# the spare wire delay report) and at least 10 ps; hold keeps 3 ps at SS and FF.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.038
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.038
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.003
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
