@@ -28,6 +28,12 @@ pictures:
 	$(call layout_picture,$(TILE)/final.def,views/tile_monitor.lef,$(PICTURE_IMAGES)/tile.png,1000)
 	@echo "pictures: routed top"
 	$(call layout_picture,$(TOP)/final.def,$(PICTURE_TOP_LEFS),$(PICTURE_IMAGES)/top.png,1800)
+	@echo "pictures: tile spares"
+	$(PYTHON) scripts/spare_picture.py --def $(TILE)/final.def $(addprefix --lef ,$(PICTURE_CELL_LEFS) views/tile_monitor.lef) \
+	  --title "Spare cells over the routed qdec_tile" --size 7 6.2 --out $(PICTURE_IMAGES)/tile_spares.png
+	@echo "pictures: top spares"
+	$(PYTHON) scripts/spare_picture.py --def $(TOP)/final.def $(addprefix --lef ,$(PICTURE_CELL_LEFS) $(PICTURE_TOP_LEFS)) \
+	  --title "Spare cells over the routed qdec_top" --size 12 6.4 --out $(PICTURE_IMAGES)/top_spares.png
 	@echo "pictures: tile density"
 	$(call density_map,$(TILE)/final.def,views/tile_monitor.lef,2,qdec_tile,$(PICTURE_IMAGES)/tile_density.png)
 	@echo "pictures: top density"
