@@ -89,45 +89,45 @@ Commands
 A command is applied to the vertex state in the cycle after ``bc_*`` is
 registered. Fields not named are ignored.
 
-===================== ====================================================
-Operation             Effect
-===================== ====================================================
-``OP_NOP``            none
-``OP_GROW``           every growing vertex adds ``bc_value``, every
-                      shrinking one subtracts it; a shrinking non-defect
-                      vertex that reaches 0 is released (becomes free).
-                      The edge check on the state that follows is then
-                      used once for absorption (below).
-``OP_CLEAR``          all tiles: grown 0 and pedge none; a defect vertex
-                      becomes its own node and owner with speed grow; any
-                      other vertex becomes free; both record words of
-                      every vertex are set to ``{bc_node, bc_arg,
-                      bc_value}``; all flip bits are cleared. Defect
-                      flags, weights and ``fwd_mode`` are kept.
-``OP_LOAD``           tile ``bc_addr[10:8]``: defect flags := ``bc_load``
-``OP_CONFIG``         tile ``bc_addr[10:8]``: ``fwd_mode := bc_value[1:0]``
-``OP_SET_SPEED``      vertices with node ``bc_node``: speed :=
-                      ``bc_value[1:0]``
-``OP_SET_NODE``       vertices with node ``bc_node``: node := ``bc_arg``
-``OP_SET_NODE_OWNER`` vertices with node ``bc_node`` and owner
-                      ``bc_arg[8:0]``: node := ``bc_value[9:0]``
-``OP_READ_VERTEX``    vertex ``bc_addr``: ``rd_data`` := word
-                      ``bc_value[0]`` (below)
-``OP_READ_RECORD``    vertex ``bc_addr``: ``rd_data`` := record word
-                      ``bc_value[0]``
-``OP_WRITE_RECORD0``  vertex ``bc_addr``: record word 0 :=
-                      ``{bc_node, bc_arg, bc_value}``
-``OP_WRITE_RECORD1``  the same for record word 1
-``OP_FIND_LINK``      report the lowest tight edge with one endpoint in
-                      node ``bc_node`` and the other in node ``bc_arg``
-                      (``NODE_BOUNDARY``: a boundary edge or an open
-                      forward edge) as a ``KIND_LINK`` record
-``OP_TRACE``          place the trace token on vertex ``bc_addr``
-``OP_READ_CORRECTION`` tile ``bc_addr[10:8]``: ``rd_data`` := bits
-                      ``32*bc_value[1:0]`` upwards of the tile's
-                      correction vector
-``OP_MISC``           sub-operation in ``bc_value[3:0]``, below
-===================== ====================================================
+======================= ==================================================
+Operation               Effect
+======================= ==================================================
+``OP_NOP``              none
+``OP_GROW``             every growing vertex adds ``bc_value``, every
+                        shrinking one subtracts it; a shrinking non-defect
+                        vertex that reaches 0 is released (becomes free).
+                        The edge check on the state that follows is then
+                        used once for absorption (below).
+``OP_CLEAR``            all tiles: grown 0 and pedge none; a defect vertex
+                        becomes its own node and owner with speed grow; any
+                        other vertex becomes free; both record words of
+                        every vertex are set to ``{bc_node, bc_arg,
+                        bc_value}``; all flip bits are cleared. Defect
+                        flags, weights and ``fwd_mode`` are kept.
+``OP_LOAD``             tile ``bc_addr[10:8]``: defect flags := ``bc_load``
+``OP_CONFIG``           tile ``bc_addr[10:8]``: ``fwd_mode := bc_value[1:0]``
+``OP_SET_SPEED``        vertices with node ``bc_node``: speed :=
+                        ``bc_value[1:0]``
+``OP_SET_NODE``         vertices with node ``bc_node``: node := ``bc_arg``
+``OP_SET_NODE_OWNER``   vertices with node ``bc_node`` and owner
+                        ``bc_arg[8:0]``: node := ``bc_value[9:0]``
+``OP_READ_VERTEX``      vertex ``bc_addr``: ``rd_data`` := word
+                        ``bc_value[0]`` (below)
+``OP_READ_RECORD``      vertex ``bc_addr``: ``rd_data`` := record word
+                        ``bc_value[0]``
+``OP_WRITE_RECORD0``    vertex ``bc_addr``: record word 0 :=
+                        ``{bc_node, bc_arg, bc_value}``
+``OP_WRITE_RECORD1``    the same for record word 1
+``OP_FIND_LINK``        report the lowest tight edge with one endpoint in
+                        node ``bc_node`` and the other in node ``bc_arg``
+                        (``NODE_BOUNDARY``: a boundary edge or an open
+                        forward edge) as a ``KIND_LINK`` record
+``OP_TRACE``            place the trace token on vertex ``bc_addr``
+``OP_READ_CORRECTION``  tile ``bc_addr[10:8]``: ``rd_data`` := bits
+                        ``32*bc_value[1:0]`` upwards of the tile's
+                        correction vector
+``OP_MISC``             sub-operation in ``bc_value[3:0]``, below
+======================= ==================================================
 
 ``OP_MISC`` sub-operations:
 
