@@ -14,8 +14,8 @@ Budgets in mode func
 ===================================== ========= ========= ======== ========
 Ports                                 Clock     Direction Tile     Outside
 ===================================== ========= ========= ======== ========
-``east_*_in``, ``west_*_in``          core_clk  in        0.48 ns  0.52 ns
-``east_*_out``, ``west_*_out``        core_clk  out       0.37 ns  0.63 ns
+``east_*_in``, ``west_*_in``          core_clk  in        0.50 ns  0.50 ns
+``east_*_out``, ``west_*_out``        core_clk  out       0.35 ns  0.65 ns
 ``bc_*``, ``core_rst_n``, ``tile_id`` core_clk  in        0.40 ns  0.60 ns
 ``rd_*``                              core_clk  out       0.30 ns  0.70 ns
 ``ring_in``, ``ring_shift``,          ring_clk  in        9 ns     11 ns
@@ -34,23 +34,45 @@ Time-like links
 ---------------
 
 A link runs from a register in one tile through the edge check in the
-neighbouring tile. The cycle is split as 0.37 ns in the sending tile, 0.15 ns
-of wire across the 8 um channel and 0.48 ns in the receiving tile. A link
-input therefore arrives 0.52 ns after the clock, and a link output must leave
-within 0.37 ns, which is an output delay of 0.63 ns. Because both tiles are
+neighbouring tile. The cycle is split as 0.35 ns in the sending tile, 0.15 ns
+of wire across the 8 um channel and 0.50 ns in the receiving tile. A link
+input therefore arrives 0.50 ns after the clock, and a link output must leave
+within 0.35 ns, which is an output delay of 0.65 ns. Because both tiles are
 copies of one layout, the two halves meet exactly when every tile meets its
 own share.
 
-Up to release 1.2 the split was 0.40, 0.15 and 0.45 ns. The receiving side
-bound: in release 1.2 the link inputs (``east_grown_in[64]``) set the tile's
-setup at +3.4 ps at SS, while its link outputs kept over 70 ps. Release 1.3 moves 30 ps of the cycle from the
-sending to the receiving tile, so that the tile can keep the setup margin
-that a metal-only change needs (Top floorplan, Group pitch). Flat timing
-across both levels confirms the split, because it times every link from the
-sending tile's register through the channel to the receiving tile's
-register with no budget between them. In release 1.3: **[placeholder: flat
-setup at SS on the links and the tile's own setup at SS, from the release
-build]**.
+The split has moved twice toward the receiving tile, each time because the
+link inputs bound the tile's setup at the slow corner while its link outputs
+had time to spare. From release 1.3 the tile's setup at SS must also keep
++20 ps in both modes, the delay of the longest spare connection as built
+(Top floorplan, Group pitch).
+
+=================== ======= ======= ========= ==================================
+Split               Sending Wire    Receiving Tile's worst setup at SS, func
+=================== ======= ======= ========= ==================================
+releases 1.0 to 1.2 0.40 ns 0.15 ns 0.45 ns   +3.4 ps at ``east_grown_in[64]``
+                                              in releases 1.1 to 1.2, link
+                                              outputs over 70 ps
+first of 1.3        0.37 ns 0.15 ns 0.48 ns   +19.2 ps at ``east_grown_in[40]``,
+                                              link outputs over 190 ps
+release 1.3         0.35 ns 0.15 ns 0.50 ns   +24.6 ps at ``east_grown_in[73]``
+=================== ======= ======= ========= ==================================
+
+The first split of release 1.3 was timed on the tile as synthesized and
+laid out again, with its port registers on a clock subtree of their own
+(Top floorplan, Clock trees). Its link inputs fell 0.8 ps short of the
+20 ps, so 20 ps more of the cycle went to the receiving side. The last row
+comes from a sign-off run of the tile with the present split, made before
+the release build, whose worst path runs from ``east_grown_in[73]`` to
+``g_edge[52].u_edge.limit[0]``. The same run met hold at FF by +9.5 ps.
+These are preliminary figures. The release's own are TBD-R13: the tile's
+setup and hold slack in each mode and corner, from the release build.
+
+Flat timing across both levels confirms the split, because it times every
+link from the sending tile's register through the channel to the receiving
+tile's register with no budget between them. For release 1.3 that figure
+is TBD-R13: the worst flat setup slack at SS on a link, in both modes, from
+the release build.
 
 Broadcast and reduction
 -----------------------
@@ -105,7 +127,7 @@ Mode shift
 
 Both clocks run at 10 ns. Core inputs keep their arrival times, and core
 outputs keep the tile's share, so their output delays grow with the period
-(9.63 ns on the links and 9.7 ns on ``rd_*``). The tester holds the
+(9.65 ns on the links and 9.7 ns on ``rd_*``). The tester holds the
 functional inputs still during shift, so these budgets only keep every path
 bounded.
 
