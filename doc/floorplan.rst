@@ -386,8 +386,8 @@ Top       12 x 2 ingress, loader, controller, committer,        about 40.1 x 25.
 The pitch follows the box that global placement gives the units, so each
 build prints it in ``build/tile/spares.log`` and ``build/top/spares.log``
 and lists every group's place and the unit with the most cells near it in
-``build/tile/spares.rpt`` and ``build/top/spares.rpt``. In release 1.3:
-**[placeholder: pitches and group places of the release build]**.
+``build/tile/spares.rpt`` and ``build/top/spares.rpt``. For release 1.3
+they are TBD-R13: the pitches and group places of the release build.
 
 In the tile the units' box covers nearly the whole core, so the groups
 lie among the vertex elements, the edge elements and ring stages, the
@@ -433,17 +433,18 @@ Group pitch
 ~~~~~~~~~~~
 
 A metal-only change adds wire that no timing run has seen, and the longest
-such wire sets the timing margin that each level keeps for it. A change
-may need more cells of one type than the nearest group holds, or find them
-taken by an earlier change, so the plan allows a connection from any cell
-to its second-nearest group. Inside the grid the second-nearest group lies
-at most (px + py) / 2 away in Manhattan distance, for pitches px and py.
-At a corner of the units' box it lies one pitch farther along the shorter
-side, at (px + py) / 2 + min(px, py). The far side of the group adds half
-its width and height (3.6 by 0.81 um in the tile, 4.4 by 0.81 um at the
-top).
+such wire sets the timing margin that each level keeps for it. The plan
+allows a connection from any cell to its nearest group. Inside the grid
+that group lies at most (px + py) / 2 away in Manhattan distance, for
+pitches px and py, from a point midway between four groups. The far side
+of the group adds half its width and height (3.6 by 0.81 um in the tile,
+4.4 by 0.81 um at the top). A change that needs more cells of one type
+than its nearest group holds, or finds them taken by an earlier change,
+takes them from the next group. Those longer connections lie outside the
+margin, so that change must be timed by its own sign-off before it is
+accepted.
 
-``make spare-wire-delay`` times that connection at the slow corner with
+``make spare-wire-delay`` times the connection at the slow corner with
 ``scripts/spare_wire_delay.tcl``. It writes a netlist in which each spare
 output drives the input of a ``NAND2x1`` over a wire of the given length,
 with the kit's resistance and capacitance per um of each layer
@@ -452,59 +453,80 @@ it in OpenSTA with the kit's SS libraries and sign-off's late derate of
 5%. The added delay is the arrival at the ``NAND2x1`` output against the
 same cells with no wire, on the worse edge, so it counts the driver's
 larger load, the wire and the load's slower input. M2 has the largest RC
-per um and gives the largest figures. Long connections are driven by the
-x2 cells of a group (``BUFx2``, ``INVx2``, ``AND2x2``, ``OR2x2``), and the
-slowest of them, ``OR2x2``, sets the figure. The report of the run at
-commit b6078c2 (``build/checks/spare_wire/report.txt``) gives:
+per um and gives the largest figures for every gate. Long connections are
+driven by the x2 cells of a group (``BUFx2``, ``INVx2``, ``AND2x2``,
+``OR2x2``), and the slowest of them, ``OR2x2``, sets the figure. Where the
+spares stages of the build have run, the script also reads their logs and
+measures the groups as built, from the point of the units' box that lies
+farthest from every group. The report at commit 3f39d62
+(``build/checks/spare_wire/report.txt``) gives:
 
-=================================== =============== ===============
-Figure                              Tile            Top
-=================================== =============== ===============
-Pitch                               20.2 x 17.0 um  40.1 x 25.6 um
-Second-nearest group, inside        20.8 um         35.5 um
-Longest connection, at a corner     37.8 um         61.1 um
-Its delay, x2 driver on M2          32.4 ps         53.1 ps
-Its delay, x1 gate on M2            43.5 to 51.2 ps 71.3 to 81.7 ps
-=================================== =============== ===============
+=================================== =================== ===================
+Figure                              Tile                Top
+=================================== =================== ===================
+Pitch, plan                         20.2 x 17.0 um      40.1 x 25.6 um
+Longest connection, plan            20.8 um             35.5 um
+Its delay, x2 driver on M2          18.0 ps             30.4 ps
+Longest connection, as built        23.2 um             44.1 um
+Its delay, x2 driver on M2          20.0 ps             37.7 ps
+Its delay, x1 gate on M2            26.7 to 32.0 ps     50.9 to 59.2 ps
+=================================== =================== ===================
 
-The setup target at SS of each level is therefore at least +10 ps and at
-least the delay of its longest connection from an x2 spare: +32.4 ps for
-the tile and +53.1 ps for the top. The +10 ps alone covers an x2 spare up
-to 11.5 um and an x1 gate up to 6.7 um on M2. A grid fine enough to keep
-every connection within it would need a pitch near 6 um in the tile,
-about 240 groups or nearly 10% of its cells, so the plan keeps about 1%
-of the cells as spares and raises the target instead.
+The groups as built reach farther than the plan where the spares stage
+moved a group off its grid point. In the tile the farthest point is the
+south-east corner of the units' box, at (102.1, 1.1) um inside the
+monitor's keep-out, because the group beside the keep-out stands west of
+its grid point. At the top it is the north-west corner of the units' box,
+at (1.1, 143.2) um at the west end of the spine. The margins follow the
+larger, as-built figure. The setup goal at SS of each level is therefore at least
++10 ps and at least that delay: +20 ps for the tile and +38 ps for the
+top, in modes ``func`` and ``shift``. A new connection can also make a
+short path, so hold keeps +3 ps at SS and FF in both modes. The sign-off
+configurations of both levels hold these as goals, and the targets check
+holds flat timing to the same +20 ps of setup and +3 ps of hold (Layout
+checks outside sign-off, Layout targets). The as-built figures follow the
+placement, and those of the release build are TBD-R13: the longest
+connection and its delay at both levels, from the report of the release
+build.
+
+The +10 ps alone covers an x2 spare up to 11.5 um and an x1 gate up to
+6.7 um on M2. A grid fine enough to keep every connection within it would
+need a pitch near 9 um in the tile, about 110 groups or over 4% of its
+cells, so the plan keeps about 1% of the cells as spares and raises the
+margin instead.
 
 The other outputs of a group are weaker. At the tile's longest connection
-a spare flip-flop adds 59.6 ps, the full adder's carry output (``CON``)
-76.0 ps and its sum output (``SN``) 188.3 ps on M2. A load farther than
-5 um from one of these outputs or from an x1 gate is therefore driven
-through the group's ``BUFx2`` or ``INVx2``, whose delay is part of the
-change's logic, and the sum output drives only a cell of its own group.
+as built, a spare flip-flop adds 39.3 ps and the full adder's carry output
+(``CON``) 47.2 ps on M2, and its sum output (``SN``) 124.7 ps on M4. A
+load farther than 5 um from one of these outputs or from an x1 gate is
+therefore driven through the group's ``BUFx2`` or ``INVx2``, whose delay
+is part of the change's logic, and the sum output drives only a cell of
+its own group.
 
 The estimate leaves out:
 
-* the groups as built. The report adds the longest connection of the
-  groups that each spares stage logged, when the logs are in the build.
-  A group that the stage moved off its grid point, beside a macro or at
-  the end of the spine, can lengthen a level's figure, and the target
-  follows the larger of the two. In release 1.3: **[placeholder: as-built
-  longest connection and delay of both levels from the release build]**;
 * detours, since a routed wire is longer than the Manhattan distance,
   vias, and coupling to neighbouring wires;
 * the driver of an existing net that a change taps. It takes the new
-  wire, and an x1 driver then adds up to 51.2 ps in the tile at the
-  longest connection, to every path through it;
+  wire, and an x1 driver then adds up to 32.0 ps in the tile at the
+  longest connection as built, to every path through it;
 * a spare gate put into an existing path, which adds two connections and
-  the gate: a ``BUFx2`` put into a net 37.8 um from its x2 driver and
-  37.8 um from its load adds 63.9 ps in the tile. Such a change needs the
+  the gate: a ``BUFx2`` put into a net 23.2 um from its x2 driver and
+  23.2 um from its load adds 39.6 ps in the tile. Such a change needs the
   slack of its own paths;
-* hold, which a new short path can break at FF, and every corner other
-  than SS.
+* every corner other than SS, and hold beyond the +3 ps goal.
 
 A spare flip-flop joined to a clock leaf adds load to that leaf. One
-joined 37.8 um from a leaf of 37 sinks, the median leaf of release
-1.1.1's routed top, moves the leaf's sinks by 11.5 ps behind a
-``BUFx4``, 6.3 ps behind a ``BUFx8`` and 4.6 ps behind a ``BUFx12`` (the
-same report, on M4). The integration guide gives the leaves that a spare
-flip-flop may join.
+joined at the longest connection as built to a leaf of 37 sinks, the
+median leaf of release 1.1.1's routed top, moves the leaf's sinks by
+these amounts (the same report, on M4):
+
+============ ================ ================
+Leaf driver  Tile, 23.2 um    Top, 44.1 um
+============ ================ ================
+``BUFx4``    7.5 ps           13.1 ps
+``BUFx8``    4.2 ps           7.1 ps
+``BUFx12``   3.0 ps           5.3 ps
+============ ================ ================
+
+The integration guide gives the leaves that a spare flip-flop may join.
