@@ -210,6 +210,96 @@ Ports                                         Side         Layer
 ``core_clk`` enters above the channel between ``u_tile1`` and ``u_tile2``
 and reaches the spine centre down that channel.
 
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the north edge, reaches the spine
+centre down the channel between ``u_tile1`` and ``u_tile2`` and feeds one
+tree for the top's registers and the eight tile clock pins. The tree
+builder balances the trunk to each tile pin against the insertion delay
+inside the tile, which the tile's timing view gives. The three SRAM clock
+pins are taken off the tree while it is built and then hang on the leaf
+of the nearest register. Behind its clock pin each tile has a ``core_clk``
+tree of its own, and ``ring_clk`` has a small tree at each level. Both
+levels build their trees from ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a
+``BUFx12`` at the root and a skew bound of 25 ps.
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+The broadcast and the reduction cross each tile boundary between
+registers on both sides of it: the spine registers that drive a tile's
+``bc_*`` inputs or take its ``rd_*`` outputs, 348 for the eight tiles, and
+the tile's own port registers behind ``bc_*`` and ahead of ``rd_*``, 169 in
+each tile. A tile's port register skew is the widest gap in clock arrival
+at SS between its port registers and the spine registers that it talks
+to, with each arrival taken midway between early and late. The
+specification's limit is under 20 ps. Release 1.3 keeps it to at most
+15 ps at every tile, because a spare flip-flop joined to a clock leaf
+moves that leaf's sinks and a metal-only change cannot add a clock buffer
+to make up for it (Group pitch, and the integration guide, section
+Metal-only changes). Release 1.2 had 19.9 ps at ``u_tile3``. The targets
+check measures the skew on flat timing at SS in both modes.
+
+The flow narrows it in four places:
+
+#. The tile's port registers get a clock subtree of their own. Before the
+   tree is built, the tile's clock stage puts a ``BUFx4`` (``port_clock``)
+   at the centre of their 169 clock pins and moves them all onto its
+   output. The tree builder then balances them among themselves, and it
+   builds the tree without copies of the clock gates. On leaves shared
+   with the rest of the tile their spread at SS was 19.5 ps, and on the
+   subtree it is 6.9 ps. Both figures come from the tile's port register
+   table (``build/tile/port_clock.txt``), which gives their insertion
+   delay from the clock pin at the slow corner for a range of clock slews
+   and which the top's stages read.
+#. On the routed tile, each port register that arrives more than 4 ps
+   from the median of the 169 moves to the nearest leaf within 20 um
+   whose registers arrive within 2 ps of that median, at most three onto
+   one leaf in a pass. Only registers on leaves of the ungated
+   ``core_clk`` tree move, so every register keeps its clock gating. Each
+   pass is tried on new routes and extracted wires, and it is kept only if
+   it narrows the spread.
+#. At the top, the 348 spine port registers move in the same way, within
+   40 um, once the tree is built on the placement's wire estimates, and
+   again on the routed and extracted layout, where each pass is tried on
+   new routes and kept only if it narrows the spread.
+#. Each tile clock pin gets a delay buffer on the global routes, of the
+   size that best meets the tile's port registers with the spine's, since
+   the tree builder balances a tile by the latest register of its view and
+   the port registers near the pin arrive earlier. The clock ECO on the
+   extracted routed layout then sizes each delay buffer again, over its
+   sizes in both flavours (``_L`` and ``_SL``), or takes it out, aiming at
+   the port register skew itself. A choice is tried on new routes and
+   extracted wires and kept only if it narrows the skew by 0.5 ps or more.
+   Where a tile is still over 15 ps, the ECO gives the other flavour to the
+   leaves of the earliest and latest spine registers, to the delay buffer
+   or to the leaf ahead of it, whichever narrows the skew most. It then
+   repairs the setup and hold that the moves changed.
+
+The top's repair keeps 10 ps of hold margin. With 6 ps, a scan input path
+of the top met hold by 6.7 ps at the top alone and missed by 0.6 ps in
+flat timing at FF.
+
+Flat port register skew at SS, in ps, on a build of the release 1.3 flow
+before the release build, against the release build itself:
+
+=========== ============== ==============
+Tile        Before release Release 1.3
+=========== ============== ==============
+``u_tile0`` 7.32           TBD-R13
+``u_tile1`` 9.84           TBD-R13
+``u_tile2`` 9.45           TBD-R13
+``u_tile3`` 10.15          TBD-R13
+``u_tile4`` 9.05           TBD-R13
+``u_tile5`` 8.57           TBD-R13
+``u_tile6`` 6.95           TBD-R13
+``u_tile7`` 7.12           TBD-R13
+=========== ============== ==============
+
+TBD-R13: the port register skew of each tile at SS from the flat timing
+of the release build.
+
 Power grid
 ----------
 
