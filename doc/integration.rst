@@ -275,10 +275,11 @@ only in those two lines, and the tile's timing views are unchanged.
 Release 1.3 is a new layout of both levels, and its abstracts keep
 release 1.1.1's pins: the same names, directions, layers, shapes and
 places at the tile and at the top. The pins come from the floorplan and
-pin scripts of 1.1.1, which release 1.3 does not change, and the release
-record shows an empty difference between the pin sections of the two
-releases' LEF files (**[placeholder: record of the release 1.3 build]**).
-A metal-only change keeps the pins too.
+pin scripts of 1.1.1, which release 1.3 does not change. The ``PIN``
+sections of the tile's LEF equal those of release 1.1.1's build, all
+1,259 pins, with an empty difference. The top's are TBD-R13: the
+difference of the top's LEF pin sections against release 1.1.1's, from
+the release build. A metal-only change keeps the pins too.
 
 Keep-outs
 ---------
@@ -321,8 +322,8 @@ metal-only change uses them (section Metal-only changes).
 ======================== ========== ================ ================ ========
 Chains                   Clock      1.1.1 and 1.2    1.3              Inverts
 ======================== ========== ================ ================ ========
-``5t`` to ``5t+3``       core_clk   1,471 to 1,474   **TBD**          no
-``5t+4``                 ring_clk   681              **TBD**          no
+``5t`` to ``5t+3``       core_clk   1,471 to 1,474   TBD-R13          no
+``5t+4``                 ring_clk   681              TBD-R13          no
 ======================== ========== ================ ================ ========
 
 The lengths are those of the routed netlist, traced and shifted by the
@@ -338,15 +339,15 @@ tester program must take the lengths of the release that it tests.
 ======= ========== ======= ======= ======== ========
 Chain   Clock      1.1.1   1.2     1.3      Inverts
 ======= ========== ======= ======= ======== ========
-40      core_clk   913     925     **TBD**  no
-41      core_clk   911     941     **TBD**  no
-42      core_clk   911     929     **TBD**  no
-43      core_clk   911     911     **TBD**  no
-44      ring_clk   9       9       **TBD**  no
+40      core_clk   913     925     TBD-R13  no
+41      core_clk   911     941     TBD-R13  no
+42      core_clk   911     929     TBD-R13  no
+43      core_clk   911     911     TBD-R13  no
+44      ring_clk   9       9       TBD-R13  no
 ======= ========== ======= ======= ======== ========
 
-**[Placeholder: the 1.3 columns of both tables, and the longest chain of
-release 1.3, come from the scan shift check of the release build.]**
+TBD-R13: the 1.3 columns of both tables and the longest chain of release
+1.3, from the scan shift check of the release build.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1, both resets at 1 and
 every functional input still, and clock ``core_clk`` and ``ring_clk``
@@ -371,11 +372,13 @@ times.
 
 A change uses the spares in this way:
 
-#. Take the cells from the group nearest the logic that changes, and from
-   the second-nearest group where the nearest one lacks a cell. The
-   longest connection that this allows is 37.8 um in the tile and 61.1 um
-   at the top, and each level's setup target keeps room for one such
-   connection driven by an x2 spare (Top floorplan, Group pitch).
+#. Take the cells from the group nearest the logic that changes. The
+   longest such connection is 23.2 um in the tile and 44.1 um at the top
+   as built, and each level's setup goal at SS keeps room for one of them
+   driven by an x2 spare: +20 ps in the tile and +38 ps at the top (Top
+   floorplan, Group pitch). Where the nearest group lacks a cell, take it
+   from the next group. Its connections then lie outside that margin, and
+   the change must show their slack in its own sign-off.
 #. Drive every connection longer than 5 um from one of the group's x2
    cells (``BUFx2``, ``INVx2``, ``AND2x2``, ``OR2x2``). Put the group's
    ``BUFx2`` or ``INVx2`` behind an x1 gate, a spare flip-flop or the full
@@ -411,20 +414,28 @@ A spare flip-flop never joins:
   on a tile's ``core_clk`` pin.
 
 The spine's port registers and the tiles' port registers must stay within
-15 ps of each other at the slow corner at every tile, and a sink added to
-one of those nets moves one side of that gap. In release 1.2 three added
-sinks on a leaf that also clocked spine port registers moved ``u_tile7``
-from 15.2 to 21.6 ps (record E01), and release 1.2 found its 348 spine
-port registers, on 42 leaves, by tracing the logic from every tile's
-``bc_*`` and ``rd_*`` pins to the first flip-flops. In the tile, a leaf that
-clocks the tile's own ``bc_*`` or ``rd_*`` registers moves the port
-registers of all eight tiles at once, and the same 15 ps holds.
+15 ps of each other at the slow corner at every tile, release 1.3's own
+target inside the specification's 20 ps, and a sink added to one of those
+nets moves one side of that gap. The flow built the trees to meet it (Top
+floorplan, Port register skew). In release 1.2 three added sinks on a
+leaf that also clocked spine port registers moved ``u_tile7`` from 15.2 to
+21.6 ps (record E01), and release 1.2 found its 348 spine port registers,
+on 42 leaves, by tracing the logic from every tile's ``bc_*`` and ``rd_*``
+pins to the first flip-flops. The flow of release 1.3 moves some of them
+to other leaves, so the leaves of release 1.2 do not hold for it. The
+leaves of release 1.3 are TBD-R13: the leaves that clock spine port
+registers in the release build, traced in the same way. In the tile the
+port registers sit on the subtree behind the buffer ``port_clock``. A
+leaf of that subtree, or any other leaf that clocks the tile's own
+``bc_*`` or ``rd_*`` registers, moves the port registers of all eight
+tiles at once, and the same 15 ps holds.
 
 Any other leaf may take a spare flip-flop, and the change checks the
-leaf's added load against the same 15 ps. One spare flip-flop 37.8 um
-from a leaf of 37 sinks moves those sinks by 4.6 ps behind a ``BUFx12``
-and by 11.5 ps behind a ``BUFx4`` at SS (Top floorplan, Group pitch), so
-pick a leaf near the flip-flop and with a strong buffer.
+leaf's added load against the same 15 ps. One spare flip-flop at the
+longest connection from a leaf of 37 sinks moves those sinks at SS by
+3.0 ps behind a ``BUFx12`` and 7.5 ps behind a ``BUFx4`` in the tile, and
+by 5.3 and 13.1 ps at the top (Top floorplan, Group pitch), so pick a leaf
+near the flip-flop and with a strong buffer.
 
 Hand-off views
 --------------
