@@ -280,6 +280,17 @@ with and without them. Counted with them, the tile would miss its cell
 target, since release 1.1.1 placed 37,464 cells, and its 48.5 um2 would
 add over half a point to its 54.8% of utilization.
 
+The spares also set timing margins, because a change that uses them adds
+wire that no sign-off has timed. A change may connect any cell to its
+nearest group, and each level keeps setup slack at SS for the longest
+such connection as built, driven by an x2 spare, and never less than
+10 ps: at least +20 ps in the tile and +38 ps at the top, in modes
+``func`` and ``shift``. Hold keeps at least +3 ps at SS and FF in both
+modes. The sign-off configurations hold these as goals, and flat timing
+across both levels must keep +20 ps of setup at SS and +3 ps of hold (Top
+floorplan, Group pitch). A change that takes cells from a farther group
+lies outside these margins and is timed by its own sign-off.
+
 Clocks, modes and resets
 ------------------------
 
@@ -291,6 +302,11 @@ Clock          Mode ``func`` Mode ``shift``   Relation
 ``ring_clk``   20 ns         10 ns            asynchronous to
                                               ``core_clk``
 ============== ============= ================ ===========================
+
+The tiles' port registers, behind ``bc_*`` and ahead of ``rd_*``, and the
+spine registers that drive or take those ports must differ in clock
+arrival by under 20 ps at the slow corner. Release 1.3 keeps the gap to at
+most 15 ps at every tile (Top floorplan, Port register skew).
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``
 both are 1, the functional inputs are held still, and every flip-flop but
