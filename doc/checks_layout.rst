@@ -2,13 +2,14 @@ Layout checks outside sign-off
 ==============================
 
 Two checks of the project's own cover what the sign-off command does not
-measure on the layouts: flat timing across the hierarchy, and the
-specification's targets for threshold voltage, floorplan, channels, clock
-skew, cell count and the static drop of both levels together. Both read
-the final layouts of the tile and the top as they stand in the build
-folder and never rebuild them, so you must first build both levels
-through their final stage, for example with ``make views top-gds``. The
-drop is read from the final sign-off runs. Results go to ``build/checks``.
+measure on the layouts: flat timing across the hierarchy, and the targets
+of the specification and of the release for threshold voltage, floorplan,
+channels, clock skew, timing margins, cell count, spare cells and the
+static drop of both levels together. Both read the final layouts of the
+tile and the top as they stand in the build folder and never rebuild
+them, so you must first build both levels through their final stage, for
+example with ``make views top-gds``. The drop is read from the final
+sign-off runs. Results go to ``build/checks``.
 
 ================================= ============================================
 Command                           What it does
@@ -114,6 +115,8 @@ Spine to tile port registers          the widest gap in clock arrival between
                                       registers and the spine registers that
                                       they talk to, at most 15 ps for each
                                       tile at the slow corner in both modes
+                                      (release 1.3's own target, inside the
+                                      specification's 20 ps)
 Flat hold margin                      hold WNS at least +3 ps in every mode
                                       at both corners
 Flat setup margin                     setup WNS at least +20 ps at the slow
@@ -134,9 +137,11 @@ Tile power at the top                 the power that the top's IR run gives
 ===================================== =========================================
 
 The tolerances on utilization and aspect ratio are those of the floorplan
-check. Clock arrival is taken midway between the early and late arrival,
-so on-chip variation does not count as skew. The static drop is read from
-the voltage files of the final sign-off runs of both levels
+check. The two flat margins are those that release 1.3 keeps for
+metal-only changes through the spares (Top floorplan, Group pitch). Clock
+arrival is taken midway between the early and late arrival, so on-chip
+variation does not count as skew. The static drop is read from the
+voltage files of the final sign-off runs of both levels
 (``build/signoff/qdec_tile`` and ``build/signoff/qdec_top``, which you can
 change with ``CHECK_TILE_SIGNOFF`` and ``CHECK_TOP_SIGNOFF``), as
 described under `IR drop maps`_ below.
