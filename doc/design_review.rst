@@ -11,11 +11,12 @@ with the run that shows each fix. Rows G1 to G10 come from the review of
 release 1.0 for area and power, and are closed or left open by release
 1.1. Row G11 comes from that release's own sign-off, and rows G12 to G15
 from the review of release 1.1, closed or left open by release 1.1.1.
-Rows E1 to E6 come from the review of the release 1.2 job, which adds the
-defect count by an ECO on the routed top of release 1.1.1. Rows L1 to L6
-come from the review of the plan of release 1.3, which folds the count into
-the sources, adds spare cells to both levels and lays both out anew. The
-bench runs are those of the testbench chapter.
+Rows E1 to E6 come from the review of the release 1.2 job, which added the
+defect count by an ECO on the routed top of release 1.1.1. The ECO and its
+make targets are those of commit 604bd28, since release 1.3 folds the
+count into the sources. Rows L1 to L6 come from the review of the plan of
+release 1.3, which also adds spare cells to both levels and lays both out
+anew. The bench runs are those of the testbench chapter.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +405,8 @@ bench runs are those of the testbench chapter.
      - Only ``corr_data[96:91]`` changes in function. The integration
        guide gives each chain's length and polarity in both releases, and
        the scan shift check holds the traced chains to that table.
-     - ``make eco-scan-shift`` on the ECO's netlist, runs E01 and V04
+     - the scan shift check of release 1.2 on the ECO's netlist, runs E01
+       and V04
    * - E3
      - The sign-off list already has the bench's limit of 12 runs, and a
        case file holds only beats and words, so a new run with a
@@ -446,7 +448,7 @@ bench runs are those of the testbench chapter.
        interface chapter and the model's patch come first, and the bench
        and case patch is written from the interface chapter apart from the
        RTL patch.
-     - ``make ci``, and the order of the patches in ``eco/``
+     - CI of release 1.2 (commit 604bd28) and the order of its patches
    * - L1
      - A tile setup bound of 5 ps below +3.4 ps, never below 0, is 0 ps.
        The tile's worst path is the link input ``east_grown_in[64]`` on its
@@ -454,24 +456,34 @@ bench runs are those of the testbench chapter.
        first metal-only change through a link-side spare fails the tile's
        own sign-off, though flat timing has +36.7 ps.
      - high
-     - The setup target at SS of each level is at least +10 ps and at least
-       the delay of its longest spare connection from an x2 spare, 32.4 ps
-       in the tile and 53.1 ps at the top (Top floorplan, Group pitch). The
-       link cycle is split again, 0.37, 0.15 and 0.48 ns, and flat timing
-       confirms the split (Tile port budgets).
-     - the tile's sign-off goals on setup, ``make spare-wire-delay``, flat
-       timing across both levels
+     - Setup at SS keeps at least +10 ps and at least the delay of the
+       longest connection from an x2 spare to a cell's nearest group as
+       built, 20.0 ps in the tile and 37.7 ps at the top, so the goals are
+       +20 and +38 ps in both modes, with hold of at least +3 ps at SS and
+       FF (Top floorplan, Group pitch). The link cycle is split again, to
+       0.35, 0.15 and 0.50 ns, after a first split of 0.37, 0.15 and
+       0.48 ns left ``east_grown_in[40]`` at +19.2 ps (Tile port budgets).
+     - the setup and hold goals of both sign-off configurations, ``make
+       spare-wire-delay``, and the targets check's flat margins of +20 ps
+       setup and +3 ps hold; a sign-off run of the tile with the present
+       split gave +24.6 ps (release build: TBD-R13)
    * - L2
      - Port register skew kept under 20 ps leaves no room for a spare
        flip-flop joined to a leaf. Release 1.2 has 19.9 ps at ``u_tile3``,
        and three added sinks on one leaf moved ``u_tile7`` from 15.2 to
        21.6 ps (record E01). A metal-only change cannot add a clock buffer.
      - medium
-     - At most 15 ps at every tile. A spare flip-flop never joins a leaf of
-       the spine's port registers or a net that reaches a tile's clock pin,
-       and the added load of any other leaf is checked against the 15 ps
+     - At most 15 ps at every tile, met by a clock subtree of the tile's
+       own port registers, leaf moves of the spine's port registers on the
+       tree and on the routed layout, and the clock ECO's sizing of each
+       tile's delay buffer aimed at the skew itself (Top floorplan, Port
+       register skew). A spare flip-flop never joins a leaf of the spine's
+       port registers or a net that reaches a tile's clock pin, and the
+       added load of any other leaf is checked against the 15 ps
        (integration guide, Metal-only changes).
-     - the targets check's port skew target
+     - the targets check's port skew target on flat timing at SS, 7.0 to
+       10.2 ps before the release build (release build: TBD-R13), and its
+       self-test with 15.5 ps at ``u_tile3``
    * - L3
      - Spares counted as placed or repair cells break the tile's target of
        at most 37,500 placed cells (37,464 in release 1.1.1, with about 375
@@ -482,7 +494,9 @@ bench runs are those of the testbench chapter.
        and their tie cells. The spares are counted by type against the
        plan's table, and the records give both figures (Sizes, Spare
        cells).
-     - the targets check, with its targets counted without spares
+     - ``make check-targets``, which counts placed and repair cells and
+       utilization without the spares and the spares by type against the
+       plan, and the cell census's spare and tie counts
    * - L4
      - An old commit no longer passes a new sign-off run against the
        present bench and cases, so a README that says each earlier release
@@ -500,7 +514,9 @@ bench runs are those of the testbench chapter.
        own check is added. The release record shows an empty difference
        between the pin sections of the LEF files of 1.1.1 and 1.3
        (integration guide, Layers).
-     - the empty difference of the LEF pin sections in the release record
+     - the tile's LEF ``PIN`` sections against release 1.1.1's, 1,259
+       pins with an empty difference; the top's in the release record
+       (TBD-R13)
    * - L6
      - Spares inserted after the database that CI's floorplan check reads
        escape that check. Spare cells serve no function of the release and
@@ -512,5 +528,6 @@ bench runs are those of the testbench chapter.
        (Top floorplan, Spare cells), and full scan holds for every
        flip-flop that the function uses, a spare being stitched by the
        change that uses it (specification, Test).
-     - the spare stage within CI's flow and the floorplan check, the
-       documents' reason
+     - ``make ci-layout``, whose placed tile holds the spares, with ``make
+       check-floorplan`` and its self-test; the scan shift check's spare
+       rules; the reason in the floorplan and specification chapters
