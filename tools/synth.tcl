@@ -44,7 +44,12 @@ read_rtl {*}$options {*}$sources
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# Weigh area first where the build asks for it (SYNTH_AREA_FIRST=1)
+set goal {}
+if {[info exists env(SYNTH_AREA_FIRST)] && $env(SYNTH_AREA_FIRST)} {
+  set goal {-goal area}
+}
+synthesize -stages $out/stages {*}$goal
 
 # Write the netlist and the counts
 report_results > $out/synth.rpt
