@@ -77,14 +77,14 @@ $(TILE_FILES): designs/qdec_tile.json
 	mkdir -p $(@D)
 	printf '%s\n' $(TILE_RTL) > $@
 
-# Synthesis
+# Synthesis, area first, since the tile's outline is fixed
 $(TILE)/synth.inputs: $(TILE_FILES) $(TILE_RTL) tools/synth.tcl $(TILE_SDC) $(TILE_LIBS_SS) FORCE
 	$(stamp)
 
 $(TILE)/synth/qdec_tile.v: $(TILE)/synth.inputs
 	mkdir -p $(@D)
 	@echo "tile: synthesis"
-	$(call synth,qdec_tile,$(TILE_FILES),constraints/qdec_tile.func.sdc,$(@D),tile_monitor,$(TILE_LIBS_SS))
+	SYNTH_AREA_FIRST=1 $(call synth,qdec_tile,$(TILE_FILES),constraints/qdec_tile.func.sdc,$(@D),tile_monitor,$(TILE_LIBS_SS))
 
 # Floorplan: die, monitor, taps, power grid, pins and scan flops
 $(TILE)/floorplan.inputs: $(TILE)/synth/qdec_tile.v tools/pnr_stage.tcl flow/common/kit.tcl flow/common/scan_swap.tcl \

@@ -4,10 +4,11 @@
 # (port_pins, the names of their clock pins) sit on leaves whose arrivals
 # spread by up to 20 ps, while the port register skew target is 15 ps
 # across the boundary. Each of them that arrives outside a window around
-# their median moves to the nearest leaf of the ungated core_clk tree whose
-# registers arrive inside it. Only registers on such a leaf move, so every
-# register keeps its clock gating. Moves are bounded in distance and in
-# number per leaf, since each adds wire and load to a leaf. The caller's
+# their median moves to the nearest leaf whose registers arrive inside it.
+# Leaves and moved registers are those of one ungated tree, whose leaf nets
+# match port_leaf_pattern, so every register keeps its clock gating. Moves
+# are bounded in distance and in number per leaf, since each adds wire and
+# load to a leaf. The caller's
 # port_leaf_refresh brings the timing up to date after a pass, given the
 # nets that changed.
 set block [ord::get_db_block]
@@ -22,13 +23,13 @@ proc leaf_arrival {pin} {
   return ""
 }
 
-# Return the leaf nets of core_clk with their driver's place and their
+# Return the leaf nets of the tree with their driver's place and their
 # registers' mean arrival
 proc leaf_table {} {
   global block
   set table {}
   foreach net [$block getNets] {
-    if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
+    if {![string match $::port_leaf_pattern [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found x y
@@ -79,7 +80,7 @@ for {set pass 1} {$pass <= $port_leaf_passes} {incr pass} {
     if {abs($time - $target) <= $window} continue
     set iterm [$block findITerm $name]
     set old [$iterm getNet]
-    if {![string match clknet_leaf_*_core_clk [$old getName]]} continue
+    if {![string match $::port_leaf_pattern [$old getName]]} continue
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance $reach

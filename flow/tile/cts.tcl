@@ -81,7 +81,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold. Keep 6 ps of hold in hand, since flat timing
 # at the top reads hold inside a block up to 6 ps worse than the block alone.
-set setup_margin 10
+set setup_margin 25
 set hold_margin 6
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -21,7 +21,7 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # Keep 10 ps of hold in hand. Sign-off reads hold at the fast corner about
 # 4 ps worse than the router's extraction, and flat timing at the top up
 # to 6 ps worse again.
-set setup_margin 10
+set setup_margin 25
 set hold_margin 10
 
 # Repair on the global routes, and route again what the repair touched

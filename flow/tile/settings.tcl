@@ -46,6 +46,7 @@ set port_leaf_window 4.0
 set port_leaf_reach 20.0
 set port_leaf_loads 3
 set port_leaf_passes 3
+set port_leaf_pattern clknet_leaf_*_port_clock*
 
 # Routing
 set signal_layers M2-M6

@@ -72,6 +72,7 @@ set port_leaf_window 4.0
 set port_leaf_reach 40.0
 set port_leaf_loads 3
 set port_leaf_passes 3
+set port_leaf_pattern clknet_leaf_*_core_clk
 
 # Delay buffer sizes on the tile clock pins, tried on the global routes,
 # and the flavours that the clock ECO tries on the extracted layout
