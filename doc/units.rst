@@ -53,7 +53,8 @@ Core-domain interfaces
 
 Syndrome history (``qdec_ingress`` to ``qdec_loader``): a FIFO of 256
 rounds in the 256x64 SRAM. Each entry holds the 40 defect bits in 39:0,
-the round tag in 47:40 and the last-round flag in bit 48.
+the round tag in 47:40, the last-round flag in bit 48 and the round's
+defect count in 54:49.
 
 ``qdec_loader`` to ``qdec_controller``, a valid and ready pair:
 
@@ -65,6 +66,7 @@ Signal             Bits  Meaning
 ``round_defects``  40    defect bits of the round
 ``round_tag``      8     round tag
 ``round_last``     1     last round of its stream
+``round_count``    6     defects in the round, 0 to 24
 ================== ===== ======================================
 
 ``qdec_controller`` to ``qdec_committer``, a valid and ready pair:
