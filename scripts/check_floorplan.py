@@ -35,9 +35,14 @@ def read_def(path):
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in box.groups())
-    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
-        design["rows"].append((x, y, x + count_x * step_x, y + count_y * max(step_y, 1)))
+    # A row of one site in height gives no step in y, so take its height
+    # from the pitch of the rows
+    found = [tuple(int(value) for value in row.groups()) for row in re.finditer(
+        r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
+    heights = sorted({row[1] for row in found})
+    pitch = min(upper - lower for lower, upper in zip(heights, heights[1:])) if len(heights) > 1 else 0
+    for x, y, count_x, count_y, step_x, step_y in found:
+        design["rows"].append((x, y, x + count_x * step_x, y + count_y * (step_y if step_y else pitch)))
 
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for entry in section.split(";"):
@@ -143,7 +148,7 @@ def main():
     check.expect(abs(aspect - 1.2) < 0.02, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
     basis = record["cell_area_um2"] / (core_area - record["monitor_area_um2"])
     check.expect(abs(basis - 0.54) < 0.01,
-                 f"synthesized cells {record['cell_area_um2']:.1f} um2 fill {basis:.1%} of the core beside the keep-out")
+                 f"synthesized cells {record['cell_area_um2']:.1f} um2 fill {basis:.2%} of the core beside the keep-out")
     # The limit holds with the spares, which take their sites like any cell
     placed = 0.0
     spare_area = 0.0
