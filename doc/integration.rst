@@ -346,13 +346,14 @@ metal-only change uses them (section Metal-only changes).
 ======================== ========== ================ ================ ========
 Chains                   Clock      1.1.1 and 1.2    1.3              Inverts
 ======================== ========== ================ ================ ========
-``5t`` to ``5t+3``       core_clk   1,471 to 1,474   TBD-R13          no
-``5t+4``                 ring_clk   681              TBD-R13          no
+``5t`` to ``5t+3``       core_clk   1,472 to 1,474   1,472 to 1,474   no
+``5t+4``                 ring_clk   681              681              no
 ======================== ========== ================ ================ ========
 
 The lengths are those of the routed netlist, traced and shifted by the
-project's scan shift check. In releases 1.1.1 and 1.2 the longest chain
-takes 1,474 shift cycles, 14.7 us at 100 MHz.
+project's scan shift check. Chain ``5t+2`` has 1,474 flip-flops and the
+other three ``core_clk`` chains 1,472 each. In every release from 1.1.1 on
+the longest chain takes 1,474 shift cycles, 14.7 us at 100 MHz.
 
 The top's chains differ by release. Release 1.2 added the 60 flip-flops
 of the defect count to chains 40 to 42, in pairs, so that no chain changed
@@ -363,15 +364,16 @@ tester program must take the lengths of the release that it tests.
 ======= ========== ======= ======= ======== ========
 Chain   Clock      1.1.1   1.2     1.3      Inverts
 ======= ========== ======= ======= ======== ========
-40      core_clk   913     925     TBD-R13  no
-41      core_clk   911     941     TBD-R13  no
-42      core_clk   911     929     TBD-R13  no
-43      core_clk   911     911     TBD-R13  no
-44      ring_clk   9       9       TBD-R13  no
+40      core_clk   913     925     928      no
+41      core_clk   911     941     926      no
+42      core_clk   911     929     926      no
+43      core_clk   911     911     926      no
+44      ring_clk   9       9       9        no
 ======= ========== ======= ======= ======== ========
 
-TBD-R13: the 1.3 columns of both tables and the longest chain of release
-1.3, from the scan shift check of the release build.
+The top's five chains hold 3,715 flip-flops in release 1.3, as in release
+1.2, which is 60 more than in release 1.1.1, the flip-flops of the defect
+count. No chain inverts.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1, both resets at 1 and
 every functional input still, and clock ``core_clk`` and ``ring_clk``
