@@ -287,18 +287,23 @@ before the release build, against the release build itself:
 =========== ============== ==============
 Tile        Before release Release 1.3
 =========== ============== ==============
-``u_tile0`` 7.32           TBD-R13
-``u_tile1`` 9.84           TBD-R13
-``u_tile2`` 9.45           TBD-R13
-``u_tile3`` 10.15          TBD-R13
-``u_tile4`` 9.05           TBD-R13
-``u_tile5`` 8.57           TBD-R13
-``u_tile6`` 6.95           TBD-R13
-``u_tile7`` 7.12           TBD-R13
+``u_tile0`` 7.32           11.34
+``u_tile1`` 9.84           11.26
+``u_tile2`` 9.45           10.50
+``u_tile3`` 10.15          11.78
+``u_tile4`` 9.05           11.09
+``u_tile5`` 8.57           11.43
+``u_tile6`` 6.95           10.61
+``u_tile7`` 7.12           11.51
 =========== ============== ==============
 
-TBD-R13: the port register skew of each tile at SS from the flat timing
-of the release build.
+The release build reads 10.50 to 11.78 ps, 1.0 to 4.4 ps wider at each
+tile than the build before it, and its widest, at ``u_tile3``, keeps
+3.2 ps of the 15 ps. Its tile is synthesized with area first, and the
+tile's own port registers spread by 8.6 ps at SS on their subtree
+(``build/tile/port_clock.txt``, at a clock slew of 0). Both modes give the
+same figures at SS. At FF the skew is 8.6 to 11.6 ps, where no limit is
+set.
 
 Power grid
 ----------
