@@ -481,8 +481,34 @@ Top       12 x 2 ingress, loader, controller, committer,        about 40.1 x 25.
 The pitch follows the box that global placement gives the units, so each
 build prints it in ``build/tile/spares.log`` and ``build/top/spares.log``
 and lists every group's place and the unit with the most cells near it in
-``build/tile/spares.rpt`` and ``build/top/spares.rpt``. For release 1.3
-they are TBD-R13: the pitches and group places of the release build.
+``build/tile/spares.rpt`` and ``build/top/spares.rpt``.
+
+In the release build the tile's units span (1.08, 1.08) to (102.28,
+85.96) um, which gives a pitch of 20.24 by 16.98 um. The groups stand in
+five rows at y = 9.45, 26.46, 43.47, 60.48 and 77.49 um and five columns
+at x = 9.45, 29.70, 51.14, 70.15 and 90.40 um, except ``spare_g04``, which
+stands at x = 88.02 um beside the monitor's keep-out. The report names the
+vertex elements as the nearest unit of 13 groups, the edge elements of 10
+and the links of 2.
+
+The top's units span (1.15, 92.16) to (482.30, 143.32) um, which gives a
+pitch of 40.10 by 25.58 um. The lower row stands at y = 107.19 um
+(``spare_g00`` at 106.11 um) and the upper row at y = 130.41 um. Their
+columns are about 40 um apart, from x = 59.08 to 460.03 um, with the west
+end group at x = 20.20 um in the lower row and 28.08 um in the upper, and
+``spare_g18`` at x = 249.21 um, west of the blossom table. The report
+names the controller as the nearest unit of 11 groups, the ingress and the
+committer of 4 each, and the loader and the ring control of one each. The
+three groups at x = 99.20 and 379.84 um in the lower row and 379.84 um in
+the upper have no unit near them.
+
+.. image:: images/tile_spares.png
+   :width: 60%
+   :alt: spare groups of the routed tile, five rows of five
+
+.. image:: images/top_spares.png
+   :width: 100%
+   :alt: spare groups of the routed top, two rows of twelve along the spine
 
 In the tile the units' box covers nearly the whole core, so the groups
 lie among the vertex elements, the edge elements and ring stages, the
