@@ -606,9 +606,11 @@ short path, so hold keeps +3 ps at SS and FF in both modes. The sign-off
 configurations of both levels hold these as goals, and the targets check
 holds flat timing to the same +20 ps of setup and +3 ps of hold (Layout
 checks outside sign-off, Layout targets). The as-built figures follow the
-placement, and those of the release build are TBD-R13: the longest
-connection and its delay at both levels, from the report of the release
-build.
+placement. ``make signoff`` does not run ``make spare-wire-delay``, so the
+release build has no report of its own. Run on that build's spares logs,
+the script gives the figures of the table above at both levels, 23.2 um
+and 20.0 ps in the tile and 44.1 um and 37.7 ps at the top, from the same
+farthest points (record V05).
 
 The +10 ps alone covers an x2 spare up to 11.5 um and an x1 gate up to
 6.7 um on M2. A grid fine enough to keep every connection within it would
