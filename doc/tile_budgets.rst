@@ -56,6 +56,8 @@ releases 1.0 to 1.2 0.40 ns 0.15 ns 0.45 ns   +3.4 ps at ``east_grown_in[64]``
 first of 1.3        0.37 ns 0.15 ns 0.48 ns   +19.2 ps at ``east_grown_in[40]``,
                                               link outputs over 190 ps
 release 1.3         0.35 ns 0.15 ns 0.50 ns   +24.6 ps at ``east_grown_in[73]``
+                                              before the release build, +36.4
+                                              ps at ``east_grown_in[16]`` in it
 =================== ======= ======= ========= ==================================
 
 The first split of release 1.3 was timed on the tile as synthesized and
@@ -65,14 +67,27 @@ laid out again, with its port registers on a clock subtree of their own
 comes from a sign-off run of the tile with the present split, made before
 the release build, whose worst path runs from ``east_grown_in[73]`` to
 ``g_edge[52].u_edge.limit[0]``. The same run met hold at FF by +9.5 ps.
-These are preliminary figures. The release's own are TBD-R13: the tile's
-setup and hold slack in each mode and corner, from the release build.
+The release build synthesizes the tile with area first and repairs its
+setup to 25 ps (record R11). Its worst path at SS in mode ``func`` runs
+from ``east_grown_in[16]`` to ``g_edge[45].u_edge.limit[0]``, and in mode
+``shift`` it is the link output ``west_grown_out[156]``. Sign-off of the
+release build (run R12) gives, in ps:
+
+====== ======== ======== ======== ======= ======= =======
+Mode   Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
+====== ======== ======== ======== ======= ======= =======
+func   +36.4    +145.4   +178.8   +16.0   +13.3   +8.1
+shift  +66.8    +145.4   +178.8   +16.0   +13.3   +8.1
+====== ======== ======== ======== ======= ======= =======
 
 Flat timing across both levels confirms the split, because it times every
 link from the sending tile's register through the channel to the receiving
-tile's register with no budget between them. For release 1.3 that figure
-is TBD-R13: the worst flat setup slack at SS on a link, in both modes, from
-the release build.
+tile's register with no budget between them. In the release build the
+worst path across a tile boundary at SS in mode ``func`` is the wrap link
+from ``u_tile0/g_vertex[2].u_vertex.grown_saturated[0]`` to
+``u_tile7/g_edge[45].u_edge.limit[0]``, with +149.0 ps. In mode ``shift``
+the worst path across a boundary has +629.4 ps, so every link has at least
+that much.
 
 Broadcast and reduction
 -----------------------
