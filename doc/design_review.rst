@@ -466,7 +466,8 @@ anew. The bench runs are those of the testbench chapter.
      - the setup and hold goals of both sign-off configurations, ``make
        spare-wire-delay``, and the targets check's flat margins of +20 ps
        setup and +3 ps hold; a sign-off run of the tile with the present
-       split gave +24.6 ps (release build: TBD-R13)
+       split gave +24.6 ps, and the release build +36.4 ps at the tile
+       and +92.6 ps at the top (runs R12 and T10)
    * - L2
      - Port register skew kept under 20 ps leaves no room for a spare
        flip-flop joined to a leaf. Release 1.2 has 19.9 ps at ``u_tile3``,
@@ -482,8 +483,8 @@ anew. The bench runs are those of the testbench chapter.
        added load of any other leaf is checked against the 15 ps
        (integration guide, Metal-only changes).
      - the targets check's port skew target on flat timing at SS, 7.0 to
-       10.2 ps before the release build (release build: TBD-R13), and its
-       self-test with 15.5 ps at ``u_tile3``
+       10.2 ps before the release build and 10.5 to 11.8 ps in it (record
+       V05), and its self-test with 15.5 ps at ``u_tile3``
    * - L3
      - Spares counted as placed or repair cells break the tile's target of
        at most 37,500 placed cells (37,464 in release 1.1.1, with about 375
@@ -511,12 +512,13 @@ anew. The bench runs are those of the testbench chapter.
        1.1.1 remains in ``main`` for that check to compare with.
      - low
      - The pins come from the unchanged floorplan and pin scripts, and no
-       own check is added. The release record shows an empty difference
+       own check is added. The release record gives the difference
        between the pin sections of the LEF files of 1.1.1 and 1.3
        (integration guide, Layers).
      - the tile's LEF ``PIN`` sections against release 1.1.1's, 1,259
-       pins with an empty difference; the top's in the release record
-       (TBD-R13)
+       pins with an empty difference; the top's differ, since 76 of its
+       315 pins lie at other heights on their edges (record V05), so the
+       fix holds at the tile only
    * - L6
      - Spares inserted after the database that CI's floorplan check reads
        escape that check. Spare cells serve no function of the release and
