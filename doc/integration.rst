@@ -449,9 +449,18 @@ leaf that also clocked spine port registers moved ``u_tile7`` from 15.2 to
 on 42 leaves, by tracing the logic from every tile's ``bc_*`` and ``rd_*``
 pins to the first flip-flops. The flow of release 1.3 moves some of them
 to other leaves, so the leaves of release 1.2 do not hold for it. The
-leaves of release 1.3 are TBD-R13: the leaves that clock spine port
-registers in the release build, traced in the same way. In the tile the
-port registers sit on the subtree behind the buffer ``port_clock``. A
+leaves of release 1.3, traced in the same way on the routed top of the
+release build, are 63 of the top's 163 ``core_clk`` leaves. They are the
+nets ``clknet_leaf_N_core_clk``, driven by ``clkbuf_leaf_N_core_clk``, for
+these N:
+
+    9, 10, 13, 14, 17, 18, 19, 20, 22, 23, 24, 25, 26, 27, 30, 33, 34, 37,
+    38, 40, 42, 50, 51, 52, 54, 55, 57, 59, 62, 63, 65, 67, 68, 72, 73, 74,
+    75, 76, 77, 78, 79, 80, 81, 83, 84, 87, 88, 89, 104, 107, 109, 113, 114,
+    118, 122, 125, 128, 132, 133, 134, 135, 136, 137
+
+A leaf's number names it in the layout of release 1.3 only. In the tile
+the port registers sit on the subtree behind the buffer ``port_clock``. A
 leaf of that subtree, or any other leaf that clocks the tile's own
 ``bc_*`` or ``rd_*`` registers, moves the port registers of all eight
 tiles at once, and the same 15 ps holds.
