@@ -43,6 +43,11 @@ R10    604bd28  tile      sign-off     +3.4      0         9.2    0          0  
 T08    604bd28  top       sign-off     +74.3     0         8.3    0          0       79,156
 E02    604bd28  top ECO   sign-off     +74.5     0         0.02   0          0       79,216
 V04    604bd28  all       release      +3.4      0         0.02   0          0       --
+R11    4a24a8d  tile      timing       +36.4     0         8.1    --         --      --
+T09    4a24a8d  top       timing       +92.6     0         10.3   --         --      --
+R12    4a24a8d  tile      sign-off     +36.4     0         8.1    0          0       5,728
+T10    4a24a8d  top       sign-off     +92.6     0         10.3   0          0       79,308
+V05    4a24a8d  both      release      +36.4     0         8.1    0          0       --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -104,3 +109,12 @@ clean checkout of the release 1.2 commit, and V04 the release runs of the
 three configurations on that build, all SIGNOFF PASS (record V04). R10
 and T08 rebuild release 1.1.1 and equal R09's and T07's figures; E02's
 layout is E01's second.
+
+R11 and T09 are the series of layouts of release 1.3 that ended at commit
+4a24a8d, with spare cells at both levels, a new split of the link cycle
+and the port register skew held to 15 ps (record R11). Their rows give
+a sign-off run of the timing checks alone (``--only timing``) on the last
+layout, hold at the fast corner. R12 and T10 are the whole sign-off runs
+of ``make signoff`` on a clean clone of the release 1.3 commit, and V05
+the release runs of both levels on that build, all SIGNOFF PASS (record
+V05). The release build gives the same setup and hold as R11 and T09.
