@@ -287,18 +287,23 @@ before the release build, against the release build itself:
 =========== ============== ==============
 Tile        Before release Release 1.3
 =========== ============== ==============
-``u_tile0`` 7.32           TBD-R13
-``u_tile1`` 9.84           TBD-R13
-``u_tile2`` 9.45           TBD-R13
-``u_tile3`` 10.15          TBD-R13
-``u_tile4`` 9.05           TBD-R13
-``u_tile5`` 8.57           TBD-R13
-``u_tile6`` 6.95           TBD-R13
-``u_tile7`` 7.12           TBD-R13
+``u_tile0`` 7.32           11.34
+``u_tile1`` 9.84           11.26
+``u_tile2`` 9.45           10.50
+``u_tile3`` 10.15          11.78
+``u_tile4`` 9.05           11.09
+``u_tile5`` 8.57           11.43
+``u_tile6`` 6.95           10.61
+``u_tile7`` 7.12           11.51
 =========== ============== ==============
 
-TBD-R13: the port register skew of each tile at SS from the flat timing
-of the release build.
+The release build reads 10.50 to 11.78 ps, 1.0 to 4.4 ps wider at each
+tile than the build before it, and its widest, at ``u_tile3``, keeps
+3.2 ps of the 15 ps. Its tile is synthesized with area first, and the
+tile's own port registers spread by 8.6 ps at SS on their subtree
+(``build/tile/port_clock.txt``, at a clock slew of 0). Both modes give the
+same figures at SS. At FF the skew is 8.6 to 11.6 ps, where no limit is
+set.
 
 Power grid
 ----------
@@ -476,8 +481,34 @@ Top       12 x 2 ingress, loader, controller, committer,        about 40.1 x 25.
 The pitch follows the box that global placement gives the units, so each
 build prints it in ``build/tile/spares.log`` and ``build/top/spares.log``
 and lists every group's place and the unit with the most cells near it in
-``build/tile/spares.rpt`` and ``build/top/spares.rpt``. For release 1.3
-they are TBD-R13: the pitches and group places of the release build.
+``build/tile/spares.rpt`` and ``build/top/spares.rpt``.
+
+In the release build the tile's units span (1.08, 1.08) to (102.28,
+85.96) um, which gives a pitch of 20.24 by 16.98 um. The groups stand in
+five rows at y = 9.45, 26.46, 43.47, 60.48 and 77.49 um and five columns
+at x = 9.45, 29.70, 51.14, 70.15 and 90.40 um, except ``spare_g04``, which
+stands at x = 88.02 um beside the monitor's keep-out. The report names the
+vertex elements as the nearest unit of 13 groups, the edge elements of 10
+and the links of 2.
+
+The top's units span (1.15, 92.16) to (482.30, 143.32) um, which gives a
+pitch of 40.10 by 25.58 um. The lower row stands at y = 107.19 um
+(``spare_g00`` at 106.11 um) and the upper row at y = 130.41 um. Their
+columns are about 40 um apart, from x = 59.08 to 460.03 um, with the west
+end group at x = 20.20 um in the lower row and 28.08 um in the upper, and
+``spare_g18`` at x = 249.21 um, west of the blossom table. The report
+names the controller as the nearest unit of 11 groups, the ingress and the
+committer of 4 each, and the loader and the ring control of one each. The
+three groups at x = 99.20 and 379.84 um in the lower row and 379.84 um in
+the upper have no unit near them.
+
+.. image:: images/tile_spares.png
+   :width: 60%
+   :alt: spare groups of the routed tile, five rows of five
+
+.. image:: images/top_spares.png
+   :width: 100%
+   :alt: spare groups of the routed top, two rows of twelve along the spine
 
 In the tile the units' box covers nearly the whole core, so the groups
 lie among the vertex elements, the edge elements and ring stages, the
@@ -575,9 +606,11 @@ short path, so hold keeps +3 ps at SS and FF in both modes. The sign-off
 configurations of both levels hold these as goals, and the targets check
 holds flat timing to the same +20 ps of setup and +3 ps of hold (Layout
 checks outside sign-off, Layout targets). The as-built figures follow the
-placement, and those of the release build are TBD-R13: the longest
-connection and its delay at both levels, from the report of the release
-build.
+placement. ``make signoff`` does not run ``make spare-wire-delay``, so the
+release build has no report of its own. Run on that build's spares logs,
+the script gives the figures of the table above at both levels, 23.2 um
+and 20.0 ps in the tile and 44.1 um and 37.7 ps at the top, from the same
+farthest points (record V05).
 
 The +10 ps alone covers an x2 spare up to 11.5 um and an x1 gate up to
 6.7 um on M2. A grid fine enough to keep every connection within it would

@@ -272,14 +272,38 @@ not ``USE CLOCK`` in that level's abstract. On the layouts of release 1.0
 the tile's abstract, which the top reads, differs from release 1.0's own
 only in those two lines, and the tile's timing views are unchanged.
 
-Release 1.3 is a new layout of both levels, and its abstracts keep
-release 1.1.1's pins: the same names, directions, layers, shapes and
-places at the tile and at the top. The pins come from the floorplan and
-pin scripts of 1.1.1, which release 1.3 does not change. The ``PIN``
-sections of the tile's LEF equal those of release 1.1.1's build, all
-1,259 pins, with an empty difference. The top's are TBD-R13: the
-difference of the top's LEF pin sections against release 1.1.1's, from
-the release build. A metal-only change keeps the pins too.
+Release 1.3 is a new layout of both levels from the floorplan and pin
+scripts of release 1.1.1, which it does not change. The tile's abstract
+keeps release 1.1.1's pins. The ``PIN`` sections of its LEF equal those of
+release 1.1.1's build, all 1,259 pins, with an empty difference. The
+top's abstract keeps the names, directions, layer, size, edge and bit
+order of all 315 pins, and every pin but the 76 below has the same shape
+and place. The pin script sets only each pin's edge, the band level with
+the spine and the bit order of each bus, and the pin placer chooses the
+slots from the synthesized netlist, which now holds the defect count.
+Each moved pin keeps its edge and lies at another height on M6:
+
+======================================= ===== ======================= =======================
+Pins                                    Edge  y in 1.1.1 and 1.2 (um) y in 1.3 (um)
+======================================= ===== ======================= =======================
+``syn_data[0]`` to ``syn_data[63]``     west  127.168 to 135.232      127.552 to 135.616
+``core_rst_n``                          west  127.040                 135.744
+``ring_rst_n``                          west  123.584                 126.784
+``ring_clk``                            west  123.840                 126.528
+``ring_shift``                          west  123.328                 127.040
+``ring_apply``                          west  123.072                 127.168
+``ring_capture``                        west  123.456                 127.296
+``ring_ready``                          west  123.200                 126.912
+``ring_done``                           west  122.816                 127.424
+``scan_en``                             west  125.504                 125.376
+``test_mode``                           west  125.376                 126.656
+``corr_ready``                          east  132.672                 126.784
+``corr_valid``                          east  132.800                 126.656
+======================================= ===== ======================= =======================
+
+Each ``syn_data`` bit moved up by 0.384 um. The y figure is the lower
+edge of the pin's shape. A chip floorplan made for the top of release
+1.1.1 or 1.2 must take these places. A metal-only change keeps the pins.
 
 Keep-outs
 ---------
@@ -322,13 +346,14 @@ metal-only change uses them (section Metal-only changes).
 ======================== ========== ================ ================ ========
 Chains                   Clock      1.1.1 and 1.2    1.3              Inverts
 ======================== ========== ================ ================ ========
-``5t`` to ``5t+3``       core_clk   1,471 to 1,474   TBD-R13          no
-``5t+4``                 ring_clk   681              TBD-R13          no
+``5t`` to ``5t+3``       core_clk   1,472 to 1,474   1,472 to 1,474   no
+``5t+4``                 ring_clk   681              681              no
 ======================== ========== ================ ================ ========
 
 The lengths are those of the routed netlist, traced and shifted by the
-project's scan shift check. In releases 1.1.1 and 1.2 the longest chain
-takes 1,474 shift cycles, 14.7 us at 100 MHz.
+project's scan shift check. Chain ``5t+2`` has 1,474 flip-flops and the
+other three ``core_clk`` chains 1,472 each. In every release from 1.1.1 on
+the longest chain takes 1,474 shift cycles, 14.7 us at 100 MHz.
 
 The top's chains differ by release. Release 1.2 added the 60 flip-flops
 of the defect count to chains 40 to 42, in pairs, so that no chain changed
@@ -339,15 +364,16 @@ tester program must take the lengths of the release that it tests.
 ======= ========== ======= ======= ======== ========
 Chain   Clock      1.1.1   1.2     1.3      Inverts
 ======= ========== ======= ======= ======== ========
-40      core_clk   913     925     TBD-R13  no
-41      core_clk   911     941     TBD-R13  no
-42      core_clk   911     929     TBD-R13  no
-43      core_clk   911     911     TBD-R13  no
-44      ring_clk   9       9       TBD-R13  no
+40      core_clk   913     925     928      no
+41      core_clk   911     941     926      no
+42      core_clk   911     929     926      no
+43      core_clk   911     911     926      no
+44      ring_clk   9       9       9        no
 ======= ========== ======= ======= ======== ========
 
-TBD-R13: the 1.3 columns of both tables and the longest chain of release
-1.3, from the scan shift check of the release build.
+The top's five chains hold 3,715 flip-flops in release 1.3, as in release
+1.2, which is 60 more than in release 1.1.1, the flip-flops of the defect
+count. No chain inverts.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1, both resets at 1 and
 every functional input still, and clock ``core_clk`` and ``ring_clk``
@@ -423,9 +449,18 @@ leaf that also clocked spine port registers moved ``u_tile7`` from 15.2 to
 on 42 leaves, by tracing the logic from every tile's ``bc_*`` and ``rd_*``
 pins to the first flip-flops. The flow of release 1.3 moves some of them
 to other leaves, so the leaves of release 1.2 do not hold for it. The
-leaves of release 1.3 are TBD-R13: the leaves that clock spine port
-registers in the release build, traced in the same way. In the tile the
-port registers sit on the subtree behind the buffer ``port_clock``. A
+leaves of release 1.3, traced in the same way on the routed top of the
+release build, are 63 of the top's 163 ``core_clk`` leaves. They are the
+nets ``clknet_leaf_N_core_clk``, driven by ``clkbuf_leaf_N_core_clk``, for
+these N:
+
+    9, 10, 13, 14, 17, 18, 19, 20, 22, 23, 24, 25, 26, 27, 30, 33, 34, 37,
+    38, 40, 42, 50, 51, 52, 54, 55, 57, 59, 62, 63, 65, 67, 68, 72, 73, 74,
+    75, 76, 77, 78, 79, 80, 81, 83, 84, 87, 88, 89, 104, 107, 109, 113, 114,
+    118, 122, 125, 128, 132, 133, 134, 135, 136, 137
+
+A leaf's number names it in the layout of release 1.3 only. In the tile
+the port registers sit on the subtree behind the buffer ``port_clock``. A
 leaf of that subtree, or any other leaf that clocks the tile's own
 ``bc_*`` or ``rd_*`` registers, moves the port registers of all eight
 tiles at once, and the same 15 ps holds.
