@@ -315,20 +315,22 @@ Nothing failed in ``make signoff`` or in the release runs. These went
 against expectation or stay open:
 
 * The top's abstract moved 76 pins (above), against the expectation of
-  design review row L5 and of the earlier integration guide.
+  design review row L5 and of the earlier integration guide. It is listed
+  as ``top_pin_places`` in ``signoff/pending``; no fix was tried in this
+  release, since the pin script leaves each pin's slot to the pin placer
+  and a fix needs the top laid out again from a pin plan of every slot.
 * The bench list took 42.4 s in R12 and 42.6 s in the tile's release run,
   over the budget of 40 s, the second alone on the machine. It stays
-  listed as ``bench_list_seconds`` in ``signoff/pending``, whose figures
-  are still those of releases 1.1.1 and 1.2.
+  listed as ``bench_list_seconds`` in ``signoff/pending``, with these
+  figures.
 * CI took 1,438 s against its aim of 1,200 s (``ci_seconds``).
 * The tile's power at the requirements' peak is now estimated at 7.499 mW,
   at which the tile's own drop is 0.270% on VDD and 0.324% on VSS at 1.25
-  times, inside its share of 0.375% (IR drop page). The pending row
-  ``tile_peak_ir_drop`` still gives release 1.2's miss, so it no longer
-  matches a failing figure.
-* The pending row ``placed_cells`` gives release 1.1.1's 321,545. The
-  release build places 319,431 cells without the spares and 323,487 with
-  them, 1.49 and 1.51 times the estimate of 214,000.
+  times, inside its share of 0.375% (IR drop page), and the row
+  ``tile_peak_ir_drop`` has left ``signoff/pending``.
+* The release build places 319,431 cells without the spares and 323,487
+  with them, 1.49 and 1.51 times the estimate of 214,000, as the row
+  ``placed_cells`` now gives.
 * The DRC deck ran on a sample of windows, 36 of 99 at the tile and 250 of
   1,250 at the top, as the command draws them.
 * The spare connections' delay is not timed by ``make signoff``, and was
