@@ -260,7 +260,7 @@ $(TOP)/macros.odb: $(TOP)/floorplan.odb flow/top/macros.tcl $(TOP_GEOMETRY)
 	@echo "top: tiles, SRAMs and taps"
 	$(call top_pnr,flow/top/macros.tcl,$(TOP)/macros.log,)
 
-$(TOP)/pins.odb: $(TOP)/macros.odb flow/top/pins.tcl $(TOP_GEOMETRY)
+$(TOP)/pins.odb: $(TOP)/macros.odb flow/top/pins.tcl flow/top/pin_slots.tcl $(TOP_GEOMETRY)
 	@echo "top: pins"
 	$(call top_pnr,flow/top/pins.tcl,$(TOP)/pins.log,)
 
