@@ -176,7 +176,9 @@ proc try_flavour {inst tile spine_pins} {
     return $gap
 }
 
-set port_skew_aim 15.0
+# Aim 2 ps inside the 15 ps target, because this estimate reads the tile
+# from its insertion table and came out up to 1.2 ps below flat timing
+set port_skew_aim 13.0
 foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     set name [get_full_name $tile]
     set spine_pins [spine_clock_pins $name]
