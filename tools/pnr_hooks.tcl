@@ -36,3 +36,17 @@ proc routed_timing_repair {rules setup_margin hold_margin} {
 proc repair_hold {hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
+
+# Trials on the database. A change tried between start_trial and
+# keep_trial stays; one ended by undo_trial is taken back with its wiring.
+proc start_trial {} {
+  begin_trial
+}
+
+proc keep_trial {} {
+  end_trial -keep
+}
+
+proc undo_trial {} {
+  end_trial -undo
+}
