@@ -66,7 +66,7 @@ set target $median
 set spread [expr {$late - $early}]
 puts [format "port leaves: %d registers from %.1f to %.1f ps, median %.1f" [llength $port_pins] $early $late $median]
 for {set pass 1} {$pass <= $port_leaf_passes} {incr pass} {
-  begin_trial
+  start_trial
   set leaves [leaf_table]
   set added {}
   set moved 0
@@ -104,11 +104,11 @@ for {set pass 1} {$pass <= $port_leaf_passes} {incr pass} {
   port_leaf_refresh $changed
   lassign [port_spread $port_pins] early median late
   if {$moved == 0 || $late - $early >= $spread - 0.5} {
-    end_trial -undo
+    undo_trial
     puts [format "port leaves: pass %d moves %d registers, %.1f to %.1f ps, and is undone" $pass $moved $early $late]
     break
   }
-  end_trial -keep
+  keep_trial
   set spread [expr {$late - $early}]
   puts [format "port leaves: pass %d moves %d registers, %.1f to %.1f ps" $pass $moved $early $late]
 }

@@ -138,7 +138,7 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     }
 
     # Try it on new routes, and keep it if the extracted layout agrees
-    begin_trial
+    start_trial
     if {$master eq "bypass"} {
         estimate_parasitics -placement
         set input [[$inst findITerm A] getNet]
@@ -158,10 +158,10 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
     }
     set new_error [lindex [port_skew $name $spine_pins] 0]
     if {$new_error < $error - 0.5} {
-        end_trial -keep
+        keep_trial
         puts [format "clock eco: %s takes %s, port register skew %.1f ps (%.1f predicted)" $name $master $new_error $predicted]
     } else {
-        end_trial -undo
+        undo_trial
         puts [format "clock eco: %s keeps %s, port register skew %.1f ps; %s gave %.1f" $name $start $error $master $new_error]
     }
 }
@@ -214,20 +214,64 @@ foreach tile [get_cells -filter "ref_name == qdec_tile"] {
 
 # Give the slowest clock leaves their SLVT flavour
 # Sign-off holds the clock slew at register pins to 60 ps at the typical
-# corner, which is about 85 ps at the slow one. A leaf buffer whose
-# registers see more than 80 ps here takes the faster flavour of the same
-# footprint, so no wire changes.
-set leaf_slew_limit 80
-foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == CLK"] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $leaf_slew_limit} {
-        continue
+# corner. On this layout a pin at 82.3 ps here read 61.8 ps there, so the
+# limit here is 75 ps. A leaf buffer whose registers see more takes the
+# faster flavour of the same footprint, so no wire changes.
+set leaf_slew_limit 75
+proc leaf_of {pin} {
+    global block
+    return [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+}
+proc leaves_over {limit} {
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == CLK"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            set leaf [leaf_of $pin]
+            if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $slew} {
+                dict set leaves $leaf $slew
+            }
+        }
     }
-    set leaf [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+    return $leaves
+}
+dict for {leaf slew} [leaves_over $leaf_slew_limit] {
     set master [[$leaf getMaster] getName]
     if {[string match *_ASAP7_75t_L $master]} {
         $leaf swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
-        puts [format "clock eco: %s takes %s_SL, %.1f ps at %s" [$leaf getName] [regsub {_L$} $master ""] $slew [get_full_name $pin]]
+        puts [format "clock eco: %s takes %s_SL, %.1f ps at its registers" [$leaf getName] [regsub {_L$} $master ""] $slew]
+    }
+}
+
+# Give a leaf that is still too slow a larger buffer
+# A leaf that also clocks an SRAM tens of microns away can stay over the
+# limit in its faster flavour. It takes the next larger buffer that brings
+# its registers under the limit, legalized and routed again.
+set leaf_sizes {BUFx4 BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+dict for {leaf slew} [leaves_over $leaf_slew_limit] {
+    set master [[$leaf getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+        puts [format "clock eco: %s (%s) stays at %.1f ps, no larger buffer" [$leaf getName] $master $slew]
+        continue
+    }
+    set taken ""
+    foreach larger [lrange $leaf_sizes [expr {[lsearch $leaf_sizes $size] + 1}] end] {
+        start_trial
+        $leaf swapMaster [[ord::get_db] findMaster ${larger}_ASAP7_75t_$flavour]
+        reroute [cell_nets $leaf]
+        set worst [dict get [leaves_over 0] $leaf]
+        if {$worst <= $leaf_slew_limit} {
+            keep_trial
+            set taken $larger
+            puts [format "clock eco: %s takes %s_%s, %.1f ps at its registers (%.1f before)" [$leaf getName] $larger $flavour $worst $slew]
+            break
+        }
+        undo_trial
+        extract_timing
+        puts [format "clock eco: %s with %s_%s gives %.1f ps, and is undone" [$leaf getName] $larger $flavour $worst]
+    }
+    if {$taken eq ""} {
+        puts [format "clock eco: %s stays %s at %.1f ps" [$leaf getName] $master $slew]
     }
 }
 
