@@ -48,6 +48,10 @@ T09    4a24a8d  top       timing       +92.6     0         10.3   --         -- 
 R12    4a24a8d  tile      sign-off     +36.4     0         8.1    0          0       5,728
 T10    4a24a8d  top       sign-off     +92.6     0         10.3   0          0       79,308
 V05    4a24a8d  both      release      +36.4     0         8.1    0          0       --
+T11    ada2331  top       sign-off     +64.7     0         9.3    0          0       79,289
+R13    516fdd1  tile      sign-off     +36.4     0         8.1    0          0       5,728
+T12    516fdd1  top       sign-off     +64.7     0         9.3    0          0       79,289
+V06    516fdd1  both      release      +36.4     0         8.1    0          0       --
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -115,6 +119,14 @@ R11 and T09 are the series of layouts of release 1.3 that ended at commit
 and the port register skew held to 15 ps (record R11). Their rows give
 a sign-off run of the timing checks alone (``--only timing``) on the last
 layout, hold at the fast corner. R12 and T10 are the whole sign-off runs
-of ``make signoff`` on a clean clone of the release 1.3 commit, and V05
-the release runs of both levels on that build, all SIGNOFF PASS (record
-V05). The release build gives the same setup and hold as R11 and T09.
+of ``make signoff`` on a clean clone of commit 4a24a8d, the first
+release build of 1.3, and V05 the release runs of both levels on that
+build, all SIGNOFF PASS (record V05). The release build gives the same setup and hold as R11 and T09.
+
+T11 is the top of a release build of commit ada2331, whose pin stage
+draws every top pin in its slot of release 1.1.1. It failed sign-off's
+clock slew at one register and nothing else (record V06). R13 and T12 are
+the whole sign-off runs of ``make signoff`` on a clean clone of commit
+516fdd1, which mends the clock slew, and V06 the release runs of both
+levels on that build, all SIGNOFF PASS (record V06). R13 equals R12, and
+516fdd1 is release 1.3 in place of 4a24a8d.

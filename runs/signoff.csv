@@ -18,16 +18,16 @@ qdec_tile,wire_length_um,318051
 qdec_top,bench_peak_end_ns,609
 qdec_top,bench_peak_start_ns,209
 qdec_top,bench_slide_cycles_worst,790
-qdec_top,cell_area_um2,3287.18
+qdec_top,cell_area_um2,3268.09
 qdec_top,core_area_um2,17391
 qdec_top,die_area_um2,125000
 qdec_top,excepted_endpoints,46
 qdec_top,exceptions,17
-qdec_top,hold_slack_ns,0.010292
+qdec_top,hold_slack_ns,0.009347
 qdec_top,max_delays_ns,1
 qdec_top,period_ns,1
-qdec_top,power_mw,64.4304
-qdec_top,setup_slack_ns,0.092586
+qdec_top,power_mw,64.4205
+qdec_top,setup_slack_ns,0.064725
 qdec_top,synth_cells,16724
 qdec_top,timed_endpoints,25638
-qdec_top,wire_length_um,513781
+qdec_top,wire_length_um,518194
