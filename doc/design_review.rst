@@ -467,7 +467,7 @@ anew. The bench runs are those of the testbench chapter.
        spare-wire-delay``, and the targets check's flat margins of +20 ps
        setup and +3 ps hold; a sign-off run of the tile with the present
        split gave +24.6 ps, and the release build +36.4 ps at the tile
-       and +92.6 ps at the top (runs R12 and T10)
+       and +64.7 ps at the top (runs R13 and T12)
    * - L2
      - Port register skew kept under 20 ps leaves no room for a spare
        flip-flop joined to a leaf. Release 1.2 has 19.9 ps at ``u_tile3``,
@@ -482,9 +482,11 @@ anew. The bench runs are those of the testbench chapter.
        port registers or a net that reaches a tile's clock pin, and the
        added load of any other leaf is checked against the 15 ps
        (integration guide, Metal-only changes).
-     - the targets check's port skew target on flat timing at SS, 7.0 to
-       10.2 ps before the release build and 10.5 to 11.8 ps in it (record
-       V05), and its self-test with 15.5 ps at ``u_tile3``
+     - the targets check's port skew target on flat timing at SS, 10.5 to
+       11.8 ps in the build of 4a24a8d (record V05) and 10.7 to 13.1 ps in
+       the release build, where the clock ECO aims at 13 ps after 15.6 ps
+       at ``u_tile3`` with an aim of 15 ps (record V06), and its self-test
+       with 15.5 ps at ``u_tile3``
    * - L3
      - Spares counted as placed or repair cells break the tile's target of
        at most 37,500 placed cells (37,464 in release 1.1.1, with about 375
@@ -511,14 +513,16 @@ anew. The bench runs are those of the testbench chapter.
        sign-off's frozen check covers, and no start database of release
        1.1.1 remains in ``main`` for that check to compare with.
      - low
-     - The pins come from the unchanged floorplan and pin scripts, and no
-       own check is added. The release record gives the difference
-       between the pin sections of the LEF files of 1.1.1 and 1.3
-       (integration guide, Layers).
-     - the tile's LEF ``PIN`` sections against release 1.1.1's, 1,259
-       pins with an empty difference; the top's differ, since 76 of its
-       315 pins lie at other heights on their edges (record V05), so the
-       fix holds at the tile only
+     - The tile's pins come from its unchanged floorplan and pin scripts.
+       The top's pin stage draws each pin in its slot of release 1.1.1's
+       abstract, since the pin placer moved 76 of 315 pins on the new
+       netlist of commit 4a24a8d. No own check of the LEF is added; the
+       release record gives the difference of the pin sections of the LEF
+       files of 1.1.1 and 1.3 (integration guide, Layers).
+     - the LEF ``PIN`` sections against release 1.1.1's, empty at both
+       levels, 1,259 pins of the tile and 315 of the top (record V06);
+       the pin stage seen to stop on a slot plan without ``syn_data[5]``
+       and on a slot outside the spine's band (record V06)
    * - L6
      - Spares inserted after the database that CI's floorplan check reads
        escape that check. Spare cells serve no function of the release and

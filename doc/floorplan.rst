@@ -210,6 +210,13 @@ Ports                                         Side         Layer
 ``core_clk`` enters above the channel between ``u_tile1`` and ``u_tile2``
 and reaches the spine centre down that channel.
 
+Each pin is drawn in a fixed slot. The pin placer chose the slots of
+release 1.1.1 within these sides and bands, and ``flow/top/pin_slots.tcl``
+keeps them, one shape a pin, so that a new netlist cannot move a pin under
+the parent. It is written by ``scripts/top_pin_slots.py`` from release
+1.1.1's top abstract. The pin stage stops if a port has no slot, a slot
+names no port, or a slot leaves the band.
+
 Clock trees
 -----------
 
@@ -223,6 +230,16 @@ of the nearest register. Behind its clock pin each tile has a ``core_clk``
 tree of its own, and ``ring_clk`` has a small tree at each level. Both
 levels build their trees from ``BUFx4``, ``BUFx8`` and ``BUFx12``, with a
 ``BUFx12`` at the root and a skew bound of 25 ps.
+
+Sign-off holds the clock slew at every register to 60 ps at TT. The
+clock ECO on the routed top gives the faster flavour to each leaf whose
+registers see more than 75 ps at SS, and a leaf that stays over that
+limit takes the next larger buffer that brings it under, legalized and
+routed again. The limit comes from the leaf that also clocks the
+correction SRAM, 36 um from it, whose worst register read 82.3 ps at SS
+and 61.8 ps at TT in its faster flavour. With a ``BUFx10`` it reads
+70.6 ps at SS, and the worst register of the top reads 53.7 ps at TT
+(record V06).
 
 Port register skew
 ~~~~~~~~~~~~~~~~~~
@@ -272,38 +289,42 @@ The flow narrows it in four places:
    sizes in both flavours (``_L`` and ``_SL``), or takes it out, aiming at
    the port register skew itself. A choice is tried on new routes and
    extracted wires and kept only if it narrows the skew by 0.5 ps or more.
-   Where a tile is still over 15 ps, the ECO gives the other flavour to the
+   Where a tile is still over 13 ps, the ECO gives the other flavour to the
    leaves of the earliest and latest spine registers, to the delay buffer
-   or to the leaf ahead of it, whichever narrows the skew most. It then
-   repairs the setup and hold that the moves changed.
+   or to the leaf ahead of it, whichever narrows the skew most. It aims
+   2 ps inside the target because it reads the tile from the port register
+   table, and that estimate came out up to 1.2 ps below flat timing. It
+   then repairs the setup and hold that the moves changed.
 
 The top's repair keeps 10 ps of hold margin. With 6 ps, a scan input path
 of the top met hold by 6.7 ps at the top alone and missed by 0.6 ps in
 flat timing at FF.
 
-Flat port register skew at SS, in ps, on a build of the release 1.3 flow
-before the release build, against the release build itself:
+Flat port register skew at SS, in ps, in the first release build of 1.3
+(commit 4a24a8d, whose pin placer chose the top's pin slots) and in the
+release build of 1.3 (commit 516fdd1, with release 1.1.1's pin slots and
+the aim of 13 ps):
 
-=========== ============== ==============
-Tile        Before release Release 1.3
-=========== ============== ==============
-``u_tile0`` 7.32           11.34
-``u_tile1`` 9.84           11.26
-``u_tile2`` 9.45           10.50
-``u_tile3`` 10.15          11.78
-``u_tile4`` 9.05           11.09
-``u_tile5`` 8.57           11.43
-``u_tile6`` 6.95           10.61
-``u_tile7`` 7.12           11.51
-=========== ============== ==============
+=========== ============== ===========
+Tile        4a24a8d        Release 1.3
+=========== ============== ===========
+``u_tile0`` 11.34          11.64
+``u_tile1`` 11.26          11.78
+``u_tile2`` 10.50          12.12
+``u_tile3`` 11.78          13.13
+``u_tile4`` 11.09          12.17
+``u_tile5`` 11.43          11.55
+``u_tile6`` 10.61          10.70
+``u_tile7`` 11.51          11.79
+=========== ============== ===========
 
-The release build reads 10.50 to 11.78 ps, 1.0 to 4.4 ps wider at each
-tile than the build before it, and its widest, at ``u_tile3``, keeps
-3.2 ps of the 15 ps. Its tile is synthesized with area first, and the
-tile's own port registers spread by 8.6 ps at SS on their subtree
-(``build/tile/port_clock.txt``, at a clock slew of 0). Both modes give the
-same figures at SS. At FF the skew is 8.6 to 11.6 ps, where no limit is
-set.
+The release build reads 10.70 to 13.13 ps, and its widest, at
+``u_tile3``, keeps 1.9 ps of the 15 ps. With the old pin slots the spine
+registers that meet the tiles spread by 16.8 ps on the routed layout,
+against 11.2 ps in 4a24a8d's build, and the tile's own port registers
+spread by 8.6 ps at SS on their subtree (``build/tile/port_clock.txt``,
+at a clock slew of 0). Both modes give the same figures at SS. At FF the
+skew is 11.3 to 17.7 ps, where no limit is set (record V06).
 
 Power grid
 ----------
@@ -610,7 +631,7 @@ placement. ``make signoff`` does not run ``make spare-wire-delay``, so the
 release build has no report of its own. Run on that build's spares logs,
 the script gives the figures of the table above at both levels, 23.2 um
 and 20.0 ps in the tile and 44.1 um and 37.7 ps at the top, from the same
-farthest points (record V05).
+farthest points (records V05 and V06).
 
 The +10 ps alone covers an x2 spare up to 11.5 um and an x1 gate up to
 6.7 um on M2. A grid fine enough to keep every connection within it would

@@ -272,38 +272,20 @@ not ``USE CLOCK`` in that level's abstract. On the layouts of release 1.0
 the tile's abstract, which the top reads, differs from release 1.0's own
 only in those two lines, and the tile's timing views are unchanged.
 
-Release 1.3 is a new layout of both levels from the floorplan and pin
-scripts of release 1.1.1, which it does not change. The tile's abstract
-keeps release 1.1.1's pins. The ``PIN`` sections of its LEF equal those of
-release 1.1.1's build, all 1,259 pins, with an empty difference. The
-top's abstract keeps the names, directions, layer, size, edge and bit
-order of all 315 pins, and every pin but the 76 below has the same shape
-and place. The pin script sets only each pin's edge, the band level with
-the spine and the bit order of each bus, and the pin placer chooses the
-slots from the synthesized netlist, which now holds the defect count.
-Each moved pin keeps its edge and lies at another height on M6:
+Release 1.3 is a new layout of both levels that keeps release 1.1.1's
+pins at both levels. The ``PIN`` sections of both LEF files equal those of
+release 1.1.1's build, all 1,259 pins of the tile and all 315 of the top,
+with an empty difference (record V06). The tile's pin script places every
+pin by rule. The top's draws each pin in the slot that it has in release
+1.1.1's abstract (Top floorplan chapter, section Pins), so a chip
+floorplan made for the top of release 1.1.1 or 1.2 fits release 1.3
+unchanged. A metal-only change keeps the pins.
 
-======================================= ===== ======================= =======================
-Pins                                    Edge  y in 1.1.1 and 1.2 (um) y in 1.3 (um)
-======================================= ===== ======================= =======================
-``syn_data[0]`` to ``syn_data[63]``     west  127.168 to 135.232      127.552 to 135.616
-``core_rst_n``                          west  127.040                 135.744
-``ring_rst_n``                          west  123.584                 126.784
-``ring_clk``                            west  123.840                 126.528
-``ring_shift``                          west  123.328                 127.040
-``ring_apply``                          west  123.072                 127.168
-``ring_capture``                        west  123.456                 127.296
-``ring_ready``                          west  123.200                 126.912
-``ring_done``                           west  122.816                 127.424
-``scan_en``                             west  125.504                 125.376
-``test_mode``                           west  125.376                 126.656
-``corr_ready``                          east  132.672                 126.784
-``corr_valid``                          east  132.800                 126.656
-======================================= ===== ======================= =======================
-
-Each ``syn_data`` bit moved up by 0.384 um. The y figure is the lower
-edge of the pin's shape. A chip floorplan made for the top of release
-1.1.1 or 1.2 must take these places. A metal-only change keeps the pins.
+The first release build of 1.3, commit 4a24a8d (record V05), left the
+top's slots to the pin placer, which moved 76 of the 315 pins along their
+edges: the 64 bits of ``syn_data``, 0.384 um higher, and twelve single
+pins. Release 1.3 now stands at a later commit with the old slots, and the
+abstract of 4a24a8d must not be used.
 
 Keep-outs
 ---------

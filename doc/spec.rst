@@ -245,6 +245,9 @@ Placed, release 1.0             40,100    24,700    346,000
 Synthesized, release 1.1        33,000    16,400    280,400
 Added in layout, release 1.1    13.6%     32.8%     14.7%
 Placed, release 1.1             37,500    21,800    321,500
+Synthesized, release 1.3        33,200    16,700    282,100
+Added in layout, release 1.3    12.0%     34.8%     13.3%
+Placed, release 1.3             37,100    22,600    319,700
 First estimate                  25,000    14,000    214,000
 =============================== ========= ========= ===========
 
@@ -254,7 +257,8 @@ repair, 3.8% for port buffers and 1.9% for the clock tree and scan. The
 controller makes 78% of the top's own logic, and layout adds 30.5% for
 repair, 15.0% for hold and 4.5% for port buffers, the clock tree and scan.
 The block therefore placed about 346,000 cells in release 1.0, 1.62 times
-the first estimate, and 321,500 in release 1.1, 1.50 times. The plan
+the first estimate, 321,500 in release 1.1, 1.50 times, and 319,700 in
+release 1.3 without its spares, 1.49 times (record V06). The plan
 follows the design as it is built, and no logic is added or removed to
 meet it. ``make check-targets`` still reports the total against 214,000,
 and ``signoff/pending`` lists the difference.

@@ -71,7 +71,7 @@ The release build synthesizes the tile with area first and repairs its
 setup to 25 ps (record R11). Its worst path at SS in mode ``func`` runs
 from ``east_grown_in[16]`` to ``g_edge[45].u_edge.limit[0]``, and in mode
 ``shift`` it is the link output ``west_grown_out[156]``. Sign-off of the
-release build (run R12) gives, in ps:
+release build (runs R12 and R13, the same tile) gives, in ps:
 
 ====== ======== ======== ======== ======= ======= =======
 Mode   Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
@@ -83,11 +83,13 @@ shift  +66.8    +145.4   +178.8   +16.0   +13.3   +8.1
 Flat timing across both levels confirms the split, because it times every
 link from the sending tile's register through the channel to the receiving
 tile's register with no budget between them. In the release build the
-worst path across a tile boundary at SS in mode ``func`` is the wrap link
-from ``u_tile0/g_vertex[2].u_vertex.grown_saturated[0]`` to
+worst path across a tile boundary at SS in mode ``func`` is a reduction
+path, from ``u_tile3/u_tile_node.rd_step[1]`` to
+``u_reduce.half_step_q[20]``, with +122.4 ps, so every link has at least
+that much. In the first release build of 1.3 (commit 4a24a8d) it was the
+wrap link from ``u_tile0/g_vertex[2].u_vertex.grown_saturated[0]`` to
 ``u_tile7/g_edge[45].u_edge.limit[0]``, with +149.0 ps. In mode ``shift``
-the worst path across a boundary has +629.4 ps, so every link has at least
-that much.
+the worst path across a boundary has +478.2 ps (record V06).
 
 Broadcast and reduction
 -----------------------
