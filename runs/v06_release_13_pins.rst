@@ -24,10 +24,9 @@ two bad plans, one without ``syn_data[5]`` and one with ``ring_done``
 100 um lower::
 
     pins: ports without a slot: 1 ({syn_data[5]}), slots without a port: 0 ()
-    pins: ring_done from 22.816 to 22.848 um on M6 lies outside the band 106.99 to 143.0 um on M6
+    pins: ring_done from 22.816 to 22.848 um on M6 lies outside the band 106.99000000000001 to 143.0 um on M6
 
-The second message printed the band's lower edge as 106.99000000000001
-before the message was given three decimals.
+The message has given three decimals since.
 
 Here ``$REL111`` holds the two LEF files of release 1.1.1's hand-off and
 ``$REL13`` is this release's build folder. The comparison takes each LEF
