@@ -517,11 +517,12 @@ pitch of 40.10 by 25.58 um. The lower row stands at y = 107.19 um
 (``spare_g00`` at 106.11 um) and the upper row at y = 130.41 um. Their
 columns are about 40 um apart, from x = 59.08 to 460.03 um, with the west
 end group at x = 20.20 um in the lower row and 28.08 um in the upper, and
-``spare_g18`` at x = 249.21 um, west of the blossom table. The report
-names the controller as the nearest unit of 11 groups, the ingress and the
-committer of 4 each, and the loader and the ring control of one each. The
-three groups at x = 99.20 and 379.84 um in the lower row and 379.84 um in
-the upper have no unit near them.
+``spare_g18`` at x = 249.21 um, west of the blossom table. On the
+routed top of the release build (record V06) the report names the
+controller as the nearest unit of 12 groups, the ingress and the
+committer of 4 each, and the loader, the ring control and the reduction
+tree of one each. The group at x = 99.20 um in the upper row has no unit
+near it.
 
 .. image:: images/tile_spares.png
    :width: 60%

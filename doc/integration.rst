@@ -432,17 +432,18 @@ on 42 leaves, by tracing the logic from every tile's ``bc_*`` and ``rd_*``
 pins to the first flip-flops. The flow of release 1.3 moves some of them
 to other leaves, so the leaves of release 1.2 do not hold for it. The
 leaves of release 1.3, traced in the same way on the routed top of the
-release build, are 63 of the top's 163 ``core_clk`` leaves. They are the
-nets ``clknet_leaf_N_core_clk``, driven by ``clkbuf_leaf_N_core_clk``, for
-these N:
+release build (record V06), are 46 of the top's 134 ``core_clk`` leaves.
+They are the nets ``clknet_leaf_N_core_clk``, driven by
+``clkbuf_leaf_N_core_clk``, for these N:
 
-    9, 10, 13, 14, 17, 18, 19, 20, 22, 23, 24, 25, 26, 27, 30, 33, 34, 37,
-    38, 40, 42, 50, 51, 52, 54, 55, 57, 59, 62, 63, 65, 67, 68, 72, 73, 74,
-    75, 76, 77, 78, 79, 80, 81, 83, 84, 87, 88, 89, 104, 107, 109, 113, 114,
-    118, 122, 125, 128, 132, 133, 134, 135, 136, 137
+    21, 22, 24, 25, 26, 30, 31, 33, 34, 35, 37, 38, 40, 41, 43, 47, 49, 51,
+    52, 56, 63, 73, 76, 78, 79, 81, 82, 83, 84, 87, 88, 89, 91, 93, 94, 95,
+    103, 104, 105, 106, 107, 108, 109, 110, 112, 113
 
-A leaf's number names it in the layout of release 1.3 only. In the tile
-the port registers sit on the subtree behind the buffer ``port_clock``. A
+A leaf's number names it in the layout of release 1.3 only, and the list
+of the first release build of 1.3 (commit 4a24a8d) does not hold for it.
+In the tile the port registers sit on the subtree behind the buffer
+``port_clock``. A
 leaf of that subtree, or any other leaf that clocks the tile's own
 ``bc_*`` or ``rd_*`` registers, moves the port registers of all eight
 tiles at once, and the same 15 ps holds.

@@ -142,7 +142,11 @@ as in record V05), the four-state reset simulation, flat timing in both
 modes at both corners, the targets check with 0 failed, the IR maps, the
 pictures and every self-test. The targets check counted the spares by type
 at both levels against the plan's table, 375 in the tile and 384 at the
-top, in the same groups and places as record V05 gives. ``make
+top, in the same groups and places as record V05 gives. On the new
+placement the spare report names the controller as the nearest unit of
+12 top groups, the ingress and the committer of 4 each, and the loader,
+the ring control and the reduction tree of one each, with no unit near
+the group at x = 99.20 um in the upper row. ``make
 handoff`` wrote its files, and its check put every session within 0.1 ps
 of sign-off's. The manifest names the commit as dirty, because the build
 rewrites ``doc/ir_drop.rst``, ``doc/images`` and ``runs/signoff.csv``,
@@ -152,6 +156,13 @@ which are committed beside this record as the build wrote them.
 another checkout on this build, gave the longest connection as built as
 23.2 um and 20.0 ps in the tile and 44.1 um and 37.7 ps at the top, as in
 record V05, so the goals stand.
+
+The 348 spine port registers were traced on the routed top of this build
+with the timer, from every tile's ``bc_*`` and ``rd_*`` pins to the first
+flip-flops, as the flow's clock stages find them. They sit on 46 of the
+top's 134 ``core_clk`` leaves, which the integration guide (Metal-only
+changes) now names in place of 4a24a8d's 63 of 163. The same trace on
+4a24a8d's build gives its 63 leaves of record V05 again.
 
 Release runs (V06)
 ------------------
