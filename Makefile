@@ -17,7 +17,7 @@ SIGNOFF ?= signoff
 
 .PHONY: signoff signoff-top own-checks packages ci-layout
 .PHONY: all kit synth floorplan global place cts route gds views signoff-tile equiv early early-tile early-top \
-  check-floorplan test function ci tools-check clean FORCE
+  check-floorplan test function function-checks function-top-mutants ci tools-check clean FORCE
 all: place
 
 # Refresh a stamp only when the hash of its prerequisites changes, so that
@@ -392,15 +392,19 @@ test:
 	tb/unit/run_controller_tests.sh || status=1; \
 	exit $$status
 
-# Design, bench and coverage of both levels, then mutants once the bench
-# passes
-function:
+# Design, bench, coverage and mutants of both levels. The top's mutant
+# check takes about two thirds of the time, so it runs beside the others.
+function: function-checks function-top-mutants
+
+function-checks:
 	status=0; \
 	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/qdec_tile.function || status=1; \
 	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/qdec_top.function || status=1; \
 	$(SIGNOFF) run signoff/qdec_tile.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_tile.mutants || status=1; \
-	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_top.mutants || status=1; \
 	exit $$status
+
+function-top-mutants:
+	$(SIGNOFF) run signoff/qdec_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/qdec_top.mutants
 
 # Both levels from a clean checkout to GDS, their sign-off runs, the
 # project's own checks and the hand-off views with their checks. Every step runs, and any
@@ -422,7 +426,7 @@ signoff: packages
 
 # Every step runs, so that one report shows all failures; any of them fails CI
 ci: packages
-	$(MAKE) -k -j 3 function ci-layout
+	$(MAKE) -k -j 3 function-checks function-top-mutants ci-layout
 
 # The layout part of CI, which runs beside the simulations
 ci-layout:
