@@ -275,6 +275,19 @@ the widest, at ``u_tile3``, keeps 1.9 ps of the 15 ps. At FF it reads
 without the spares, 314 of them repair cells, and stays 448 under its
 target of 23,000.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 11ea00c (the release commit with
+its tools guide) with an empty ``HOME``, alone on the machine after the
+release runs, passed in 1,218 s, over the aim of 1,200 s. The top's mutant
+check took 812 s of it, after the other function checks. ``make ci`` now
+runs that check as a job of its own beside them and the layout job, and
+on a clean clone of commit 6a04089 ``.ci/run`` passed in 897 s, with the
+mutant counts of both levels unchanged (28 of 30 and 18 of 20 at the
+tile, 27 of 30 and 20 of 20 at the top). The row ``ci_seconds`` has left
+``signoff/pending``.
+
 What failed or was not checked
 ------------------------------
 
