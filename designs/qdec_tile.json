@@ -57,7 +57,7 @@
       "+test=reset_core +short",
       "+test=reset_ring +short",
       "+test=reset_both +short",
-      "+test=ring_apply +short",
+      "+test=ring_apply +short +sweep_step=1 +probe_every=1",
       "+test=overflow +short",
       "+test=stream +short",
       "+test=monitor",

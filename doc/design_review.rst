@@ -82,7 +82,11 @@ anew. The bench runs are those of the testbench chapter.
      - The ring holds a frozen flag that only clears after the core's
        acknowledge is seen low, and each tile copies only while its own
        synchronizer of that flag reads 1 (see S5).
-     - ``test=ring_apply`` with each reset in every cycle of the handshake
+     - ``test=ring_apply +short +sweep_step=1 +probe_every=1`` in the
+       sign-off list, on the RTL and on every netlist: a ring reset in
+       each of the 12 ring cycles and a core reset at each of the 26 core
+       offsets of the handshake, each followed by a decode that shows
+       which weight set every tile holds
    * - R8
      - The first slide commits empty rounds, and a stream's last rounds
        wait in the history to be matched with the next stream.
@@ -166,7 +170,8 @@ anew. The bench runs are those of the testbench chapter.
      - high
      - The controller keeps no pending decision and reads the request in
        the cycle that issues the apply.
-     - ``test=ring_apply``
+     - ``test=ring_apply +short +sweep_step=1 +probe_every=1`` in the
+       sign-off list, as for R7
    * - S6
      - An asynchronously asserted reset pulls ``corr_valid`` or
        ``syn_ready`` low inside the partner's setup window.
