@@ -433,7 +433,8 @@ Case                        Content
 ``directed_blossom``,       small random windows with a blossom, a zero
 ``directed_zero``,          event and an expansion
 ``directed_expand``
-``sustained``               about 1% defects, 12 slides
+``sustained``               random errors at an edge error rate of 0.14%,
+                            12 slides
 ``workload``                every other vertex a defect, 3 slides
 ``stream``                  streams of 1 to 12 rounds back to back
 ``ring``                    random weights through the ring

@@ -116,10 +116,20 @@ pipeline register to the tiles and the synchronizers of the apply
 handshake in the other domain. The synchronizers sample on clock edges,
 so both clocks must run while a reset is low.
 
-While a reset is low, and until the logic behind them leaves reset,
-``syn_ready``, ``corr_valid`` and ``ring_ready`` are 0, so no port accepts
-a transfer. A transfer offered in the first cycle
-after the reset ends is taken as usual. A core reset empties the window,
+``syn_ready``, ``corr_valid`` and ``ring_ready`` fall at the third edge of
+their clock after the reset input falls, and ``ring_done`` one ring edge
+later. Before those edges, and at power-up, they are not yet reset: a beat
+or word offered at the first three edges after the fall is taken, and with
+the resets low from time zero the four outputs are unknown until those
+edges (``ring_done`` for up to four ring cycles, 80 ns). Ignore them for
+that long, or hold your side of each handshake in reset until then. They
+stay 0 until the logic behind them leaves reset, at the third edge of its
+clock after the reset input rises; that is where a reset ends.
+
+A beat offered in the first cycle after a core reset ends is taken as
+usual. After a ring reset ends, ``ring_ready`` returns in the third ring
+cycle, and a ``ring_shift``, ``ring_capture`` or ``ring_apply`` in the
+first two is ignored. A core reset empties the window,
 the syndrome history and the correction FIFO, and words not yet taken on
 ``corr_*`` are lost. It also sets every working weight back to 2, so you
 must apply your weights again after every core reset. A ring reset clears
@@ -163,12 +173,16 @@ To load a set of weights:
    ``ring_ready`` then falls, and the ring holds still.
 #. Wait for ``ring_done``. The working weights change at the next slide
    boundary of the core, and ``ring_done`` rises once the core has copied
-   them. ``ring_ready`` returns shortly after, when the core has dropped
-   its acknowledge.
+   them. ``ring_ready`` returns four ring cycles after ``ring_done`` rises,
+   when the core has dropped its acknowledge.
 
 A slide in progress always finishes with the weights it started with.
 While the decoder waits for rounds, every core cycle is a slide boundary,
-so an apply to an idle decoder completes within a few ring cycles.
+so an apply to an idle decoder sets ``ring_done`` at the fourth ring edge
+after the edge that takes ``ring_apply``: it is 1 from the fifth ring
+cycle after the cycle of the request. The Interface chapter (sections
+Weight ring and Shared resources) gives an apply together with a shift or
+a capture, and an apply that meets the start of a decode.
 
 To read the monitors, raise ``ring_capture`` for one cycle while
 ``ring_ready`` is 1. Each tile's monitor stage then loads its monitor's

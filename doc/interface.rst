@@ -134,8 +134,12 @@ Correction words leave in round order, one for every round of every
 stream, and the overflow bit is the only status that can be set besides
 the last-round bit. The history takes up to 256 rounds that have not yet
 been loaded into the window, plus two held in the loader's pipeline.
-``syn_ready`` falls while it is full. A slide that waits for ``corr_ready``
-holds the window, so the history fills behind it.
+``syn_ready`` falls while it is full. The correction FIFO holds 256 words.
+A slide that finds the FIFO full waits for ``corr_ready`` and holds the
+window, so the history fills behind it. With ``corr_ready`` held at 0, the
+block therefore takes up to 522 beats before ``syn_ready`` stays 0: 256
+rounds whose words fill the FIFO, the 8 rounds of the held window and 258
+in the history and the loader.
 
 Weight ring
 -----------
@@ -151,10 +155,19 @@ the monitor stage of ``u_tile0``.
 both in one cycle, every monitor stage loads its code and every edge stage
 shifts. ``ring_apply`` while ``ring_ready`` is 1 starts an apply:
 ``ring_ready`` falls, the working weights change at the next slide boundary
-of the core, and ``ring_done`` then rises and ``ring_ready`` returns. While
-the decoder waits for rounds, every cycle is a slide boundary, so an apply
-in an idle decoder completes within a few ring cycles. A slide in progress
-always finishes with the weights it started with.
+of the core, and ``ring_done`` then rises and ``ring_ready`` returns. With
+``ring_shift`` or ``ring_capture`` in the same cycle as ``ring_apply``, both
+act, and the apply copies the ring as shifted in that cycle. A slide in
+progress always finishes with the weights it started with.
+
+While the decoder waits for rounds, every core cycle is a slide boundary.
+An apply to an idle decoder sets ``ring_done`` at the fourth ring edge
+after the edge that takes ``ring_apply``, so ``ring_done`` is 1 from the
+fifth ring cycle after the cycle of the request, and ``ring_ready`` returns
+four ring cycles after ``ring_done`` rises. Both counts hold with the
+clocks at the rates of the port table, 1.0 GHz and 50 MHz, where the
+core's side of the handshake takes a few core cycles, well within one ring
+cycle.
 
 Shared resources
 ----------------
@@ -170,6 +183,9 @@ apply and a slide           the apply waits for the slide boundary; the slide
                             decodes with its old weights
 apply and an idle decoder   applied at once, since every idle cycle is a
                             boundary
+apply and the start of a    either order; the window decodes with one set
+decode, within a few core
+cycles
 =========================== ==================================================
 
 Resets
@@ -178,10 +194,26 @@ Resets
 Each reset must be held low for at least 100 ns (five ring cycles). The
 design itself needs three cycles of the reset's own clock, so 100 ns
 leaves margin for every synchronizer on the other side of the apply
-handshake. In the cycle in which the synchronized reset asserts,
-``syn_ready``, ``corr_valid`` and ``ring_ready`` are already 0, and they
-stay 0 until the logic behind them leaves reset. A transfer offered in the
-first cycle after a reset ends is taken as usual.
+handshake.
+
+Each reset input passes three synchronizer flip-flops that have no reset
+of their own. The logic behind it enters reset at the third edge of its
+clock after the input falls, and leaves reset at the third edge after the
+input rises; that edge is where a reset ends. In the cycle in which the
+synchronized reset asserts, ``syn_ready``, ``corr_valid`` and
+``ring_ready`` are already 0, and ``ring_done`` is 0 one ring cycle later.
+Before those edges the ports still act: a beat or word offered at the
+first three edges after the input falls is taken, and ``ring_done`` can
+still read 1 in the first ring cycle of the synchronized reset. At
+power-up, with both resets low from time zero, the four outputs are
+unknown until those edges, ``ring_done`` for up to four ring cycles
+(80 ns). They stay 0 until the logic behind them leaves reset.
+
+A beat offered in the first cycle after a core reset ends is taken as
+usual. A ring reset sets the frozen flag, and ``ring_ready`` returns in the
+third ring cycle after the ring logic leaves reset. A ``ring_shift``,
+``ring_capture`` or ``ring_apply`` in the first two of those cycles is
+ignored, as in every cycle in which ``ring_ready`` is 0.
 
 =========================== ==================================================
 Reset                       Effect

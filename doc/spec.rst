@@ -384,11 +384,21 @@ chain that leaves the committed rounds flips the defect flag of the
 vertex where it enters the oldest retained round, so the next slide
 accounts for it.
 
-A slide must end within 4,000 core cycles: four rounds of 1 us at 1.0 GHz.
-At a 1% defect rate a window holds about three defects, which takes some
-30 iterations, so a typical slide takes well under 1,000 cycles. The
-testbench's sustained run prints the worst slide it measured as
-``FIGURE slide_cycles_worst``.
+A defect rate, here and in the targets, is the probability with which
+each vertex of each round is a defect, independently of every other. A 7 by
+7 window of eight rounds has 192 vertices, so at a 1% defect rate it holds
+1.9 defects on average. At a 1% defect rate a slide must end within 4,000
+core cycles: four rounds of 1 us at 1.0 GHz. Slide time grows with the
+defects in the window:
+a window of the peak workload, with every other vertex a defect, takes
+about 38,600 cycles (the Primal phase chapter, section
+Verification). While slides are slower than rounds arrive, the history
+fills, and then ``syn_ready`` falls.
+
+The testbench's sustained run prints the worst slide it measured as
+``FIGURE slide_cycles_worst``. Its case is one stream of 52 rounds with
+random errors on every kind of edge at an edge error rate of 0.14%, with
+at most 5 defects in a window.
 
 A beat with the last-round flag ends a stream. The slide that holds it
 masks the edges past that round, commits every round in the window and
