@@ -52,6 +52,8 @@ T11    ada2331  top       sign-off     +64.7     0         9.3    0          0  
 R13    516fdd1  tile      sign-off     +36.4     0         8.1    0          0       5,728
 T12    516fdd1  top       sign-off     +64.7     0         9.3    0          0       79,289
 V06    516fdd1  both      release      +36.4     0         8.1    0          0       --
+R14    0b04a34  tile      sign-off     +36.4     0         8.1    0          0       5,728
+T13    0b04a34  top       sign-off     +64.7     0         9.3    0          0       79,289
 ====== ======== ========= ============ ========= ========= ====== ========== ======= ===========
 
 S01 is the 9 by 9 synthesis that set the patch size (record S01). P01 is
@@ -130,3 +132,9 @@ the whole sign-off runs of ``make signoff`` on a clean clone of commit
 516fdd1, which mends the clock slew, and V06 the release runs of both
 levels on that build, all SIGNOFF PASS (record V06). R13 equals R12, and
 516fdd1 is release 1.3 in place of 4a24a8d.
+
+R14 and T13 are the sign-off runs of ``make signoff`` with the sign-off
+list of commit 0b04a34, whose ``ring_apply`` resets at every point of both
+apply sweeps and decodes the probe after each, on a build of release 1.3's
+design; both SIGNOFF PASS, with the slack, power and cells of R13 and
+T12 and a bench list over its budget (record R14).
