@@ -118,3 +118,7 @@ and the old ``ring_apply`` entry alone took 6.4 s in a run of this
 session beside the layout. The tile's sign-off took 893 s against R13's
 750 s, and the top's 1,920 s against 1,758 s, its mutant check 1,918 s
 against 1,757 s.
+
+``.ci/run`` on a clean clone of commit c20775d, with an empty HOME and
+alone on the machine, passed in 953 s (CI of commit 6a04089: 897 s). It
+runs the new list in the bench, coverage and mutant checks of both levels.
